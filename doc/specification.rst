@@ -1,0 +1,602 @@
+.. ===========================================================================
+.. specification.rst : Meadowlark-TDMR block specification
+.. ===========================================================================
+
+=================================
+Meadowlark-TDMR specification
+=================================
+
+1 Overview
+==========
+
+Meadowlark-TDMR is the two-reader timing recovery and joint two-dimensional
+detector of an HDD read channel, built as one flat ASAP7 hard macro named
+``tdmr``. The AFE delivers one 8-bit two's-complement sample per reader per
+cycle of the 850 MHz channel clock. The block aligns the two readers, filters
+each with its own and its neighbour's samples toward a 2D partial-response
+target, decides both tracks with a 16-state joint Viterbi detector and drives
+two coupled second-order timing loops whose 7-bit phase codes return to the
+AFE. Traceback gives the final decisions, which leave on a valid-qualified
+stream together with the delayed equalized samples. Configuration is an
+AHB-Lite slave on the 400 MHz fabric clock.
+
+The block decides one bit per track per cycle, 1.7 Gb/s for the pair. Its
+size is set by the number of self-track equalizer taps per reader,
+``SELF_TAPS``, which may lie between 6 and 12. The value chosen after the
+first synthesis is given in section 10.
+
+Every number in sections 4 to 6 is bit-exact between the RTL and the Python
+reference model (``model/tdmr_model.py``).
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The two clocks are asynchronous to each other. Every crossing is a two-flop
+synchroniser on a single bit, or held data qualified by a synchronised
+request.
+
+The clocks are given in the following table.
+
+=========== ========= ===================== ==============================================
+Clock       Period    Uncertainty (setup)   Contents
+=========== ========= ===================== ==============================================
+``clk_ch``  1.176 ns  35 ps                 datapath, loops, survivor and delay memories
+``clk_fab`` 2.5 ns    75 ps                 AHB-Lite slave, registers, zone memory, staging
+=========== ========= ===================== ==============================================
+
+Hold uncertainty is 8 ps on both clocks.
+
+2.2 Resets
+----------
+
+``rst_ch_n`` and ``rst_fab_n`` are active low and asynchronous at the port.
+Each is synchronised in its own domain by two flip-flops and then acts as a
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset.
+A reset therefore needs its clock to run. The internal reset of a domain is
+asserted from the second rising edge of its clock after the port falls, and
+released at the second rising edge after the port rises.
+
+The minimum reset lengths below cover the synchroniser, one clearing edge and
+the handshake that each reset must clear.
+
+============= ======================= ====================================================
+Reset         Minimum low time        What it must cover
+============= ======================= ====================================================
+``rst_ch_n``  8 ``clk_ch`` cycles     1 clearing edge, 3 ``clk_fab`` cycles (6.4
+                                      ``clk_ch`` cycles) so that the fabric side sees the
+                                      channel in reset, and 1 cycle for an uncertain
+                                      first capture
+``rst_fab_n`` 4 ``clk_fab`` cycles    1 clearing edge, the channel's view of the zone
+                                      request falling (3 ``clk_ch`` cycles), and 1 cycle
+                                      for an uncertain first capture
+============= ======================= ====================================================
+
+The synchroniser delays a reset by two cycles but does not shorten it, so the
+synchroniser cycles are not part of the minimum low time.
+
+While the channel reset is active:
+
+* every hold clock gate is open, whatever ``fmt_hold`` is, so that all
+  datapath and loop registers are cleared even when the formatter holds;
+* samples are discarded, ``sd_valid`` is low and both phase codes are 64
+  (mid-scale);
+* the coefficient and expected-value registers are cleared to zero, so the
+  equalizer output is zero and the phase codes stay at 64 until a zone set is
+  applied;
+* the zone acknowledge is low. A zone request that is still high after the
+  reset is applied again from the unchanged staging register;
+* the fabric side answers a zone command with ERROR (section 7.4).
+
+While the fabric reset is active, synchroniser cycles included, every AHB
+transfer receives the two-cycle ERROR response. Precisely, a transfer whose
+address phase ends from the third rising edge of ``clk_fab`` after
+``rst_fab_n`` falls up to and including the second rising edge after it
+rises receives ERROR and has no effect. Edges are counted from the first that
+captures the new port level. The response flip-flops are not
+cleared by the synchronised reset, because an AHB-Lite slave cannot refuse an
+address phase. With no data phase open, ``ahb_hreadyout`` is high and
+``ahb_hresp`` is low.
+
+The fabric reset stops a running copy and clears the copy counter, the zone
+request, the busy flag and the last accepted zone. A zone set that had been
+requested but not yet applied is applied whole if a held edge comes before the
+channel has seen the request fall, and is dropped otherwise, so software must
+issue the command again. The channel keeps its active coefficients. The zone
+memory, the holding register and the staging register are never reset.
+
+Each reset may be asserted alone, in any cycle, including while the other
+domain is in the middle of a zone handshake.
+
+2.3 Modes
+---------
+
+In the ``func`` mode ``scan_en`` is 0. In the ``shift`` mode both clocks run
+at 10 ns and ``scan_en`` is 1. Every clock gate takes ``scan_en`` on its test
+enable, and every memory enable (chip enable, read enable and write enable)
+is forced off while ``scan_en`` is 1, so that shifting never reads or writes a
+memory.
+
+3 Ports
+=======
+
+Ports sit on the edge of the unit that they serve. Budgets count from the
+mean clock arrival at the block's registers. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and every output carries 10 fF.
+
+================ ===== ============= ===== ======================================= ================
+Port             Dir   Width         Edge  Function                                Budget (func)
+================ ===== ============= ===== ======================================= ================
+``afe_sample0``  in    8             west  reader 0 sample, two's complement       765 ps input
+``afe_sample1``  in    8             west  reader 1 sample                          765 ps input
+``afe_phase0``   out   7             west  reader 0 phase code                     765 ps output
+``afe_phase1``   out   7             west  reader 1 phase code                     765 ps output
+``fmt_hold``     in    1             north formatter hold                          530 ps input
+``ahb_hsel``     in    1             north AHB-Lite select                         1.1 ns input
+``ahb_haddr``    in    12            north AHB-Lite address                        1.1 ns input
+``ahb_htrans``   in    2             north AHB-Lite transfer type                  1.1 ns input
+``ahb_hwrite``   in    1             north AHB-Lite write                          1.1 ns input
+``ahb_hsize``    in    3             north AHB-Lite size                           1.1 ns input
+``ahb_hready``   in    1             north AHB-Lite ready in                       1.1 ns input
+``ahb_hwdata``   in    32            north AHB-Lite write data                     1.1 ns input
+``ahb_hrdata``   out   32            north AHB-Lite read data                      1.1 ns output
+``ahb_hreadyout`` out  1             north AHB-Lite ready out                      1.1 ns output
+``ahb_hresp``    out   1             north AHB-Lite response                       1.1 ns output
+``sd_valid``     out   1             east  output beat valid                       470 ps output
+``sd_bit0``      out   1             east  final decision, track 0                 470 ps output
+``sd_bit1``      out   1             east  final decision, track 1                 470 ps output
+``sd_sample0``   out   10            east  delayed equalized sample, reader 0      470 ps output
+``sd_sample1``   out   10            east  delayed equalized sample, reader 1      470 ps output
+``clk_ch``       in    1             south channel clock
+``clk_fab``      in    1             south fabric clock
+``rst_ch_n``     in    1             south channel reset, active low
+``rst_fab_n``    in    1             south fabric reset, active low
+``scan_en``      in    1             south scan shift enable
+``scan_in``      in    16            south scan chain inputs                       shift only
+``scan_out``     out   16            south scan chain outputs                      shift only
+================ ===== ============= ===== ======================================= ================
+
+The sample, hold and AHB inputs are captured by flip-flops at their pins. The
+phase codes, ``sd_`` outputs and AHB outputs come straight from flip-flops.
+``scan_out`` is driven to zero in the RTL and connected when the chains are
+stitched.
+
+4 Datapath
+==========
+
+4.1 Number formats
+------------------
+
+The formats are given in the following table. ``sat`` saturates to the
+two's-complement range of the stated width, ``clip`` does the same, and
+``>>>`` is an arithmetic shift right, which truncates toward minus infinity.
+
+==================== ============================ ================================================
+Quantity             Format                       Rule
+==================== ============================ ================================================
+sample x             8-bit signed
+equalizer tap c      8-bit signed, 6 fraction     self and cross taps
+equalizer output y   10-bit signed                y = sat10((sum of c times x + 32) >>> 6)
+target tap G         8-bit signed, integer        raw code
+expected value E     10-bit signed                E = sat10(sum of G times a), a = 2b - 1
+error e              6-bit signed                 e = clip6(y - E), -32 to 31
+branch metric        10-bit unsigned              bm = (e0 * e0 + e1 * e1) >> 2, at most 512
+path metric          12-bit unsigned, modulo      sum modulo 4096
+timing error z       13-bit signed                see 4.7
+loop gains Kp Ki Kx  8-bit signed, 6 fraction
+frequency register F 20-bit, modulo 2^20
+phase register P     20-bit unsigned, modulo 2^20 phase code = P[19:13]
+==================== ============================ ================================================
+
+Path metric a is smaller than b when bit 11 of (a - b) modulo 4096 is 1.
+The spread between the largest and smallest path metric is bounded by two
+steps times the largest branch metric, 1,024, which is below the 2,048 that
+the modulo comparison allows. The model asserts this bound on every step.
+
+4.2 Sample consumption and hold
+-------------------------------
+
+The sample and hold inputs are registered at their pins on every rising edge
+of ``clk_ch``. A rising edge is *active* when the registered hold is low and
+the channel is not in reset. On each active edge the datapath consumes the
+sample that sits in the port flip-flops, so a sample is consumed exactly when
+the ``fmt_hold`` value presented with it was low. On any other edge every
+datapath and loop register keeps its value.
+
+Active edges are numbered 0, 1, 2 and so on from the first one after the
+channel reset is released. The sample consumed at active edge k is step k,
+written s0[k] and s1[k]. Before step 0 every sample is taken as zero. Every
+timing below is given in active edges, so a hold never changes a result; it
+only stretches time.
+
+After ``rst_ch_n`` rises between two edges, the internal reset is released at
+the second rising edge, and the third rising edge is the first that can be
+active.
+
+4.3 Deskew
+----------
+
+Reader k is delayed by d_k samples, 0 to 16, taken from the active zone set.
+A field value above 16 acts as 16. At active edge n the deskew output
+register of reader k takes x_k[n] = s_k[n - d_k], where d_k is the value in
+force at that edge. The deskew store holds the last 16 consumed samples of
+each reader and is cleared by the channel reset.
+
+4.4 Equalizer
+-------------
+
+The 2x2 equalizer filters each reader with ``SELF_TAPS`` of its own samples
+and four of its neighbour's (reader j is the other reader):
+
+  acc_k[n] = sum(i = 0 .. SELF_TAPS-1) c_k[i] * x_k[n-i] + sum(i = 0 .. 3) cx_k[i] * x_j[n-i]
+
+  y_k[n] = sat10((acc_k[n] + 32) >>> 6)
+
+The products are registered at active edge n+1, their sum at n+2 and y at
+n+3. The taps in force at edge n+1 are used.
+
+4.5 Trellis, expected values and branch metrics
+-----------------------------------------------
+
+Track bits are b0 and b1, and a = 2b - 1. A state after step n is the 4-bit
+number
+
+  s = {b0[n], b0[n-1], b1[n], b1[n-1]}        (b0[n] is bit 3)
+
+State s has four predecessors, selected by the index
+
+  j = {b0[n-2], b1[n-2]}                       (b0[n-2] is bit 1)
+
+and the predecessor is p = {s[2], j[1], s[0], j[0]}. The branch from p to s
+has the 6-bit index
+
+  br = {b0[n], b0[n-1], b0[n-2], b1[n], b1[n-1], b1[n-2]} = {s[3], s[2], j[1], s[1], s[0], j[0]}
+
+The expected value of reader k on branch br is
+
+  E_k[br] = sat10(G_k[0]*a(b0[n]) + G_k[1]*a(b0[n-1]) + G_k[2]*a(b0[n-2])
+                + G_k[3]*a(b1[n]) + G_k[4]*a(b1[n-1]) + G_k[5]*a(b1[n-2]))
+
+The 128 expected values are registers, loaded in the apply cycle from the
+staged target (section 7.5). The channel has no target registers of its own.
+
+The branch metric of step n is
+
+  bm[n][br] = (clip6(y_0[n] - E_0[br])^2 + clip6(y_1[n] - E_1[br])^2) >> 2
+
+Each y is copied into four registers at active edge n+4, and the 64 branch
+metrics are registered at n+5. The expected values in force at n+5 are used.
+
+4.6 Add-compare-select and tentative decisions
+----------------------------------------------
+
+At active edge n+6 each state s takes
+
+  cand_j = (PM[n-1][p(s, j)] + bm[n][br(s, j)]) modulo 4096,   j = 0 .. 3
+
+  PM[n][s] = the smallest cand_j;  dec[n][s] = its j
+
+Ties go to the lowest j. All path metrics are zero after reset, as are the
+decisions and the exchange registers.
+
+The register exchange keeps, for each state, the decisions of the four steps
+before the state's own two steps. At active edge n+7
+
+  XR[n][s] = {dec[n][s], XR[n-1][p][0], XR[n-1][p][1], XR[n-1][p][2]},  p = p(s, dec[n][s])
+
+where entry 0 holds the two bits of step n-2, entry 1 of step n-3, entry 2 of
+step n-4 and entry 3 of step n-5, each as {b0, b1}.
+
+The best state bs[n] is the state with the smallest PM[n], with ties to the
+lowest state number. It is found in one cycle by comparing all pairs within
+each group of four states (states 4g to 4g+3) and then all pairs of the four
+group winners.
+
+At active edge n+7 the tentative branch of step m = n-3 is registered:
+
+  tb[m] = {e1[1], e2[1], e3[1], e1[0], e2[0], e3[0]}   with e_i = XR[n][bs[n]][i]
+
+This is the branch index of step m, because entry 1 of XR[n] is step n-3.
+
+4.7 Timing loops
+----------------
+
+Each reader has a Mueller-Muller timing error detector with the expected
+values of the tentative path as its decisions. With step m as above:
+
+================ =====================================================================
+Active edge      Register
+================ =====================================================================
+m+11             D_k[m] = E_k[tb[m]];  Q_k[m] = y_k[m] * D_k[m-1]
+m+12             z_k[m] = (Q_k[m] - y_k[m-1] * D_k[m]) >>> 8
+m+13             pp_k = (Kp_k * z_k) >>> 4;  pi_k = ((Ki_k * z_k) >>> 8) + ((Kx_k * z_j) >>> 8)
+m+14             F_k = F_k + pi_k;  P_k = P_k + F_k + pp_k   (old F_k, modulo 2^20)
+m+15             phase code register of reader k = P_k[19:13]
+================ =====================================================================
+
+D_k at m+11 uses the expected values in force at that edge, and the gains in
+force at m+13 are used. F and P are cleared by reset, except that P resets to
+2^19, so that the phase code is 64. The phase code registers reset to 64.
+
+The loop latency, from a sample at the AFE port to the phase code at the
+port with the deskew at zero, is 17 cycles: the port flip-flop, the deskew
+output (edge m), and edges m+1 to m+15 above.
+
+4.8 Traceback, reorder and output
+---------------------------------
+
+The decisions of two steps form one 64-bit survivor word,
+{dec[2w+1], dec[2w]}, with state 0 in the lowest two bits of each half. Word
+w goes to survivor memory w mod 2 at address (w >> 1) mod 128, so the two
+memories hold the last 512 steps, which form four blocks of 128 steps.
+
+When block B (steps 128B to 128B+127) has been written, the traceback starts
+at state 0 of step 128B+127 and merges back through block B, 128 steps, then
+decodes block B-1, 128 steps. It reads one word from each memory per cycle
+(four steps), so the two passes take 64 cycles. One traceback step from state
+s at step m gives the bits b0[m] = s[3] and b1[m] = s[1] and moves to
+p(s, dec[m][s]). Block 0 is only merged, because no block precedes it.
+
+Decoded bits enter a two-block reorder buffer newest first and leave in
+order, one step per active edge, with the equalized samples y_0 and y_1 of
+the same step, which the sample delay has held. The first beat after reset is
+step 0, and steps then follow without gaps.
+
+``sd_valid`` is registered outside the hold gates. It is high for exactly one
+cycle per beat and low in every held cycle and in reset. While it is low,
+``sd_bit0``, ``sd_bit1``, ``sd_sample0`` and ``sd_sample1`` keep their last
+values. They are zero after reset.
+
+The beat of step m is registered at active edge m + L, where L is the
+decision latency given in section 10, so from active edge L on every active
+edge registers one beat.
+
+5 Hold and zone switch
+======================
+
+5.1 Hold
+--------
+
+``fmt_hold`` is registered at its pin. The registered hold and its copies
+disable, in the next cycle, every register that holds datapath or loop state,
+through one clock gate per unit cluster near the root of each branch. The
+gate enable is the inverted registered hold ORed with the synchronised
+channel reset.
+
+These registers stay outside the hold gates, because they must act in a held
+cycle:
+
+* the sample and hold port flip-flops;
+* ``sd_valid``;
+* the capture register on each memory read port and its select flag;
+* the zone request synchroniser and the acknowledge flip-flop;
+* the reset synchronisers;
+* the coefficient and expected-value registers, which sit on a gate enabled
+  by the apply or the reset.
+
+Memory chip, read and write enables are low on every edge that is not
+active. A memory read is issued on an active edge and its data are used on
+the next active edge. When that edge is held, the capture register of the
+read port loads the data on the first held edge, and the next active edge
+takes the data from the capture register. A read is never issued twice.
+
+5.2 Zone sets
+-------------
+
+A zone set holds eight 64-bit words, laid out as in the following table.
+Byte i of a word is bits 8i+7 to 8i.
+
+====== ========== ================================================================
+Word   Bytes      Contents
+====== ========== ================================================================
+0      0 to 7     reader 0 self taps c_0[0] to c_0[7]
+1      0 to 3     reader 0 self taps c_0[8] to c_0[11]
+1      4 to 7     reader 1 self taps c_1[0] to c_1[3]
+2      0 to 7     reader 1 self taps c_1[4] to c_1[11]
+3      0 to 3     reader 0 cross taps cx_0[0] to cx_0[3] (on reader 1's samples)
+3      4 to 7     reader 1 cross taps cx_1[0] to cx_1[3] (on reader 0's samples)
+4      0 to 5     reader 0 target G_0[0] to G_0[5]; bytes 6 and 7 unused
+5      0 to 5     reader 1 target G_1[0] to G_1[5]; bytes 6 and 7 unused
+6      0, 1, 2    Kp_0, Ki_0, Kx_0
+6      3          d_0 in bits 4 to 0
+6      4, 5, 6    Kp_1, Ki_1, Kx_1
+6      7          d_1 in bits 4 to 0
+7      0 to 7     reserved; stored and read back as written
+====== ========== ================================================================
+
+Self taps at and above ``SELF_TAPS`` are not used and should be written as
+zero.
+
+5.3 Zone command and apply
+--------------------------
+
+Software writes zone sets into the zone memory and then writes the zone
+number to ``ZONE_CMD``. The fabric side accepts the command only when it is
+idle (section 7.4), sets ``busy``, copies the zone's eight words from the
+single-port zone memory into the 512-bit staging register in nine
+``clk_fab`` cycles, and then raises the request. The channel synchronises the
+request and applies the staged set on the first held edge after the
+synchronised request is high. In that single edge it loads the deskew, taps
+and loop gains, and the 128 expected values computed from the staged target,
+and raises the acknowledge. The fabric side then lowers the request, the
+channel lowers the acknowledge, and ``busy`` clears when the fabric side sees
+the acknowledge low.
+
+The staging register loads only while ``busy`` is set and the copy runs, and
+stays unchanged from the last copied word until ``busy`` clears, so the
+channel always applies one whole zone set.
+
+5.4 Changing zone without mixing settings
+-----------------------------------------
+
+Samples that are still in the pipeline when a zone set is applied are
+processed with the new set after the hold is released. The formatter must
+therefore keep ``fmt_hold`` low after the last sample of the old zone for
+L + max(d_0, d_1) + 1 more samples, where L is the decision latency of
+section 10 and d the old zone's deskew, so that the last sample's beat has
+left the ``sd_`` ports, and only then hold for the apply. The samples that it
+feeds during this run-out are decoded and then discarded by the formatter.
+
+A pending set is applied on any held edge, a servo-wedge hold included, so
+software must write ``ZONE_CMD`` only after the formatter's last hold within
+the old zone. After a channel reset software must command a zone again,
+because the reset clears the coefficients.
+
+6 Memories
+==========
+
+Five macros of the ASAP7 platform are used, each behind a wrapper. Their
+Liberty views are typical only. The constraints scale their delays and checks
+by 1.45 at the slow corner and 0.75 at the fast corner, and every figure that
+rests on them is an estimate.
+
+=================================== ====================== ============= =========== ==========================================
+Instance                            Macro                  Size (um)     Clock       Use
+=================================== ====================== ============= =========== ==========================================
+``u_surv_ram0``, ``u_surv_ram1``    ``fakeregfile_128x64`` 8.36 x 33.6   ``clk_ch``  survivor decisions, even and odd words
+``u_delay_ram0``, ``u_delay_ram1``  ``fakeregfile_64x64``  8.36 x 28.0   ``clk_ch``  equalized sample delay, one per reader
+``u_zone_ram``                      ``fakeram_256x64``     16.72 x 42.0  ``clk_fab`` 32 zone sets of eight words
+=================================== ====================== ============= =========== ==========================================
+
+A delay memory word packs six 10-bit samples, so each memory delays its
+reader by up to 384 steps. The survivor memories are written every second
+active edge, alternately, and the traceback reads both at one address per
+cycle. The write and read addresses of a survivor memory never meet in one
+cycle, and those of a delay memory differ by the fixed delay.
+
+The platform's model of ``fakeregfile`` has other ports than its LEF, and its
+``fakeram`` model ORs each write into an array that starts unknown. The
+project models each macro from its LEF pins as a plain-write memory
+(``rtl/macros``), and the design never uses data held at a disabled memory's
+output. The write mask pins of the register files are tied high.
+
+7 Fabric side
+=============
+
+7.1 AHB-Lite slave
+------------------
+
+The slave decodes ``ahb_haddr[11:0]``. A transfer is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high at a rising edge of
+``clk_fab``. IDLE and BUSY transfers get a zero-wait OKAY response. Only word
+transfers (``ahb_hsize`` = 2) are supported.
+
+The ERROR response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp``
+high, then both high. ``ahb_hrdata`` is not defined in an ERROR response.
+
+7.2 Address map
+---------------
+
+The registers and the memory window are given in the following table.
+
+============= =========== ====== =================================================
+Address       Name        Access Function
+============= =========== ====== =================================================
+0x000         ``ID``      R      0x54444D52
+0x004         ``STATUS``  R      [0] busy, [1] request, [2] acknowledge (synchronised),
+                                 [3] channel in reset (synchronised), [12:8] last
+                                 accepted zone
+0x008         ``ZONE_CMD`` R/W   write: [4:0] zone to apply; read: last accepted zone
+0x800 - 0xFFF zone memory R/W    word w = haddr[10:3], half = haddr[2]
+============= =========== ====== =================================================
+
+Writes to ``ID`` and ``STATUS`` are ignored with an OKAY response. Any other
+address below 0x800, and any transfer with ``ahb_hsize`` other than 2, gets
+ERROR. Register reads and writes have no wait state. Register bits not listed
+read as zero and are ignored on write. ``ahb_haddr[1:0]`` are not decoded.
+
+7.3 Zone memory access
+----------------------
+
+A write to the lower half of a zone memory word (``haddr[2]`` = 0) goes to a
+32-bit holding register. A write to the upper half writes the whole 64-bit
+word, the upper half from ``ahb_hwdata`` and the lower half from the holding
+register, at the end of its data phase. A write to the lower half alone
+therefore never changes the memory. Zone set z word i is at memory address
+8z + i.
+
+There is one holding register for all words. It cannot be read and keeps the
+last lower-half write. Zone memory writes to either half complete with no wait
+state when no copy is running. A read of either half returns that half of the
+stored word after two wait states. A read that follows a write to the same
+word returns the new data. Words 0 to 6 of a zone set must be written before
+the set is commanded.
+
+7.4 Zone command rules
+----------------------
+
+The fabric side decides on a zone command at the end of its address phase.
+
+================================================= ================================================
+Condition at the address phase                    Response and action
+================================================= ================================================
+fabric reset active                               ERROR, nothing changes
+channel in reset (as synchronised)                ERROR, nothing changes
+``busy`` set (copy, request or acknowledge open)  ERROR, the pending set is untouched
+otherwise                                         OKAY, ``busy`` set, copy starts after the data
+                                                  phase with the zone in ``ahb_hwdata[4:0]``
+================================================= ================================================
+
+A zone memory access whose address phase falls while the copy runs waits
+(``ahb_hreadyout`` low) until the copy has finished, and then completes
+normally. Register accesses never wait for the copy.
+
+7.5 Staging and crossing
+------------------------
+
+The staging register and the copy engine are in the ``clk_fab`` domain and
+take no reset. The channel reads the staging register only in the apply
+edge, which follows the synchronised request by at least one ``clk_ch`` cycle
+and the last staging load by at least one ``clk_fab`` cycle and two
+``clk_ch`` cycles. The expected values are computed from the staged target by
+logic between the staging register and the expected-value registers. That
+path is bounded by a maximum delay of two channel periods instead of being
+timed as a channel path (see ``constraints/``).
+
+8 Floorplan
+===========
+
+The outline is a rectangle with an aspect ratio of 1.25:1, long side
+east-west, at 53% utilization at the floorplan, sized from the area of the
+synthesized and scan-inserted netlist. Data flow west to east, and the loop
+returns west.
+
+============ ==================================================================================
+Region       Contents
+============ ==================================================================================
+west third   sample flip-flops at the pins, deskew, equalizer, timing loops, phase-code flip-flops
+centre       expected values and branch metrics around a compact ACS, placed as four butterflies
+east-centre  traceback, with both survivor memories flush with the south edge, pins facing west
+east         reorder buffer, sample delay with both delay memories flush with the east edge
+north-centre AHB slave, staging and zone memory flush with the north edge
+============ ==================================================================================
+
+Macros stay in N or FN orientation, so their M4 pins stay on a vertical edge
+that faces the logic. A channel beside a macro is either zero or at least
+14 um wide, so that its rows get taps. Signals use M1 to M7, and M8 and M9
+stay empty for the chip's grid. The block's grid has M1 and M2 rails, M5 and
+M6 straps, and M7 straps that carry the supply pins.
+
+9 Clock tree and test
+=====================
+
+Each clock enters on the south edge. The tree is built below the hold gates
+and the functional gates under them, with a non-default rule on its trunks.
+Full scan has 16 chains of SDFH flip-flops, stitched by placement. Chains
+never mix clock domains and are balanced within each domain. SDFH has only
+QN, so the chains invert.
+
+10 Measured figures
+===================
+
+The figures below are filled in from the runs that made them.
+
+=================================== ============== ===================
+Figure                              Value          Run
+=================================== ============== ===================
+``SELF_TAPS``                       to be set      first synthesis
+decision latency (active edges)     to be measured testbench
+loop latency (cycles)               17 by design   testbench workload
+=================================== ============== ===================
