@@ -359,7 +359,7 @@ class Channel:
     Y_LATENCY = 4
     DECISION_LATENCY = 7
 
-    def __init__(self, self_taps=8, record=False):
+    def __init__(self, self_taps=12, record=False):
         if not 6 <= self_taps <= 12:
             raise ValueError(f"SELF_TAPS must lie between 6 and 12, not {self_taps}")
         self.self_taps = self_taps
@@ -427,7 +427,7 @@ class Channel:
 # Case replay
 # ----------------------------------------------------------------------------
 
-def run_case(case, self_taps=8, record=False):
+def run_case(case, self_taps=12, record=False):
     sets = dict(zip(case.zone_ids, case.zone_sets))
     pending = sorted(case.applies)
     if pending and pending[-1][0] >= len(case.samples):

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ch_datapath #(
-  parameter int SELF_TAPS = 8
+  parameter int SELF_TAPS = 12
 ) (
   input  logic         clk,
   input  logic         rst,

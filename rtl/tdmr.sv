@@ -3,7 +3,7 @@
 // ============================================================================
 
 module tdmr #(
-  parameter int SELF_TAPS = 8
+  parameter int SELF_TAPS = 12
 ) (
   input  logic [7:0]  afe_sample0,
   input  logic [7:0]  afe_sample1,

@@ -400,7 +400,7 @@ BUILDERS = {
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("--self-taps", type=int, default=8, help="SELF_TAPS of the RTL under test (6 to 12)")
+    parser.add_argument("--self-taps", type=int, default=12, help="SELF_TAPS of the RTL under test (6 to 12)")
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--only", nargs="*", choices=sorted(BUILDERS), help="cases to write")
     arguments = parser.parse_args()
