@@ -591,12 +591,12 @@ QN, so the chains invert.
 10 Measured figures
 ===================
 
-The figures below are filled in from the runs that made them.
+The figures are given in the following table with the run that made each.
 
 =================================== ============== ===================
 Figure                              Value          Run
 =================================== ============== ===================
-``SELF_TAPS``                       to be set      first synthesis
-decision latency (active edges)     to be measured testbench
-loop latency (cycles)               17 by design   testbench workload
+``SELF_TAPS``                       12             synth-03
+decision latency L (active edges)   329            testbench workload
+loop latency (cycles)               17             testbench latency
 =================================== ============== ===================

@@ -1,0 +1,218 @@
+# ============================================================================
+# Makefile : synthesis and layout stages of tdmr
+# ============================================================================
+
+include tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+OPENROAD         ?= openroad
+
+FLOW        := build/flow
+STAMPS      := $(FLOW)/stamps
+
+# The equivalence checker refuses paths through the build link.
+FLOW_REAL    = $(realpath build)/flow
+
+RTL         := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*))
+LIBERTY     := $(shell echo 'source flow/settings.tcl; puts [join $$liberty_files]' | FLOW_HOME=$(FLOW_HOME) tclsh)
+LAYOUT      := flow/setup.tcl flow/settings.tcl tools/tools.mk $(CONSTRAINTS)
+
+export FLOW_BUILD = $(abspath $(FLOW))
+export FLOW_SDC   = $(abspath constraints/func.sdc)
+
+.DEFAULT_GOAL := place
+
+.PHONY: synth floorplan grid scan global place ci-flow check-floorplan equiv equiv-flow picture clean-flow FORCE
+.PHONY: model cases bench early ci
+
+# ============================================================================
+# Stamps
+# ============================================================================
+
+# $(call hash,NAME,FILES) renews the stamp only when the content of the
+# files changes, so that a stage runs again for a new input and not for a
+# new date.
+define hash
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha
+	@rm -f $(STAMPS)/$(1).new
+endef
+
+# $(call layout,STAGE) runs one stage script into its log.
+define layout
+	$(PNR) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || (tail -n 20 $(FLOW)/$(1).log; exit 1)
+	@grep -h '^TIMING\|^FLOORPLAN' $(FLOW)/$(1).log || true
+endef
+
+build:
+	mkdir -p build
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(FLOW)/synth/tdmr.v
+
+$(STAMPS)/synth.sha: FORCE | build
+	$(call hash,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/settings.tcl)
+
+$(FLOW)/synth/tdmr.v: $(STAMPS)/synth.sha
+	@mkdir -p $(FLOW)/synth
+	$(SYNTH) $(FLOW)/synth constraints/func.sdc $(RTL) > $(FLOW)/synth.log 2>&1 || (tail -n 20 $(FLOW)/synth.log; exit 1)
+	@$(call SYNTH_SUMMARY,$(FLOW)/synth.log)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+floorplan: $(FLOW)/floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(FLOW)/synth/tdmr.v FORCE
+	$(call hash,floorplan,$(FLOW)/synth/tdmr.v flow/floorplan.tcl flow/pins.tcl $(LAYOUT))
+
+$(FLOW)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call layout,floorplan)
+
+grid: $(FLOW)/grid.odb
+
+$(STAMPS)/grid.sha: $(FLOW)/floorplan.odb FORCE
+	$(call hash,grid,$(FLOW)/floorplan.odb flow/grid.tcl $(LAYOUT))
+
+$(FLOW)/grid.odb: $(STAMPS)/grid.sha
+	$(call layout,grid)
+
+scan: $(FLOW)/scan.odb
+
+$(STAMPS)/scan.sha: $(FLOW)/grid.odb FORCE
+	$(call hash,scan,$(FLOW)/grid.odb flow/scan.tcl flow/pins.tcl $(LAYOUT))
+
+$(FLOW)/scan.odb: $(STAMPS)/scan.sha
+	$(call layout,scan)
+
+global: $(FLOW)/global.odb
+
+$(STAMPS)/global.sha: $(FLOW)/scan.odb FORCE
+	$(call hash,global,$(FLOW)/scan.odb flow/global.tcl $(LAYOUT))
+
+$(FLOW)/global.odb: $(STAMPS)/global.sha
+	$(call layout,global)
+
+place: $(FLOW)/placed.odb
+
+$(STAMPS)/place.sha: $(FLOW)/global.odb FORCE
+	$(call hash,place,$(FLOW)/global.odb flow/place.tcl $(LAYOUT))
+
+$(FLOW)/placed.odb: $(STAMPS)/place.sha
+	$(call layout,place)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+# Synthesis through global placement, failing on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or a loose supply.
+ci-flow: $(FLOW)/checks.pass
+
+$(STAMPS)/checks.sha: $(FLOW)/global.odb FORCE
+	$(call hash,checks,$(FLOW)/global.odb flow/checks.tcl $(LAYOUT))
+
+$(FLOW)/checks.pass: $(STAMPS)/checks.sha
+	@rm -f $@
+	FLOW_CHECK_STAGE=global $(PNR) flow/checks.tcl > $(FLOW)/checks.log 2>&1 || (grep '^CHECK\|Error' $(FLOW)/checks.log; exit 1)
+	@grep '^CHECK' $(FLOW)/checks.log
+	@touch $@
+
+check-floorplan: $(FLOW)/placed.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOW)/floorplan.def $(FLOW)/placed.def > $(FLOW)/check_floorplan.log 2>&1; \
+	  status=$$?; grep '^CHECK' $(FLOW)/check_floorplan.log; exit $$status
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# Synthesized netlist against the RTL
+equiv: $(FLOW)/equiv/synth.pass
+
+$(STAMPS)/equiv.sha: $(FLOW)/synth/tdmr.v FORCE
+	$(call hash,equiv,$(FLOW)/synth/tdmr.v $(RTL) tools/equiv.yaml tools/tools.mk)
+
+$(FLOW)/equiv/synth.pass: $(STAMPS)/equiv.sha
+	@rm -rf $(FLOW_REAL)/equiv/synth $@
+	@mkdir -p $(FLOW_REAL)/equiv/synth/in
+	$(call SYNTH_REF,$(FLOW_REAL)/equiv/synth/in/ref.v) $(RTL) > $(FLOW_REAL)/equiv/synth/ref.log 2>&1
+	cp $(FLOW)/synth/tdmr.v $(FLOW_REAL)/equiv/synth/in/tdmr.v
+	cp -r $(FLOW)/synth/stages $(FLOW_REAL)/equiv/synth/in/stages
+	$(call EQUIV_JOB,$(FLOW_REAL)/equiv/synth,tdmr.v,in/stages)
+	($(call EQUIV,$(FLOW_REAL)/equiv/synth)) > $(FLOW)/equiv/synth.log 2>&1 || (tail -n 5 $(FLOW)/equiv/synth.log; exit 1)
+	@grep -h 'Verdict' $(FLOW)/equiv/synth.log
+	@touch $@
+
+# Last netlist of the CI flow, scan chains stitched, against the RTL
+equiv-flow: $(FLOW)/equiv/global.pass
+
+$(STAMPS)/equiv-flow.sha: $(FLOW)/global.odb FORCE
+	$(call hash,equiv-flow,$(FLOW)/global.v $(RTL) tools/equiv.yaml tools/tools.mk scripts/remove_port.py)
+
+$(FLOW)/equiv/global.pass: $(STAMPS)/equiv-flow.sha
+	@rm -rf $(FLOW_REAL)/equiv/global $@
+	@mkdir -p $(FLOW_REAL)/equiv/global/in
+	$(call SYNTH_REF,$(FLOW_REAL)/equiv/global/in/ref.v) $(SCAN_PORTS) $(RTL) > $(FLOW_REAL)/equiv/global/ref.log 2>&1
+	python3 scripts/remove_port.py scan_out $(FLOW)/global.v > $(FLOW_REAL)/equiv/global/in/global.v
+	cp -r $(FLOW)/synth/stages $(FLOW_REAL)/equiv/global/in/stages
+	$(call EQUIV_JOB,$(FLOW_REAL)/equiv/global,global.v,in/stages)
+	($(call EQUIV,$(FLOW_REAL)/equiv/global)) > $(FLOW)/equiv/global.log 2>&1 || (tail -n 5 $(FLOW)/equiv/global.log; exit 1)
+	@grep -h 'Verdict' $(FLOW)/equiv/global.log
+	@touch $@
+
+# ============================================================================
+# Verification
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/tdmr.toml
+SIGNOFF_CORES  := 4
+
+# Model self-checks, and the committed cases against a fresh generation
+model:
+	python3 model/test_model.py
+	rm -rf build/cases
+	python3 tests/gen_cases.py --out build/cases > build/cases.log
+	diff -r build/cases tests/cases > /dev/null || (echo "tests/cases differ from a fresh generation"; exit 1)
+	@echo "cases equal a fresh generation"
+
+cases:
+	python3 tests/gen_cases.py
+
+bench: | build
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
+
+early: $(FLOW)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# The checks of every landing, in about 20 minutes
+ci: | build
+	$(MAKE) model
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+	$(MAKE) ci-flow equiv-flow place check-floorplan
+	$(MAKE) early
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+picture: $(FLOW)/placed.png
+
+$(FLOW)/placed.png: $(FLOW)/placed.odb scripts/layout_image.tcl
+	DEF=$(FLOW)/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_image.tcl > $(FLOW)/picture.log 2>&1 \
+	  || (tail -n 5 $(FLOW)/picture.log; exit 1)
+
+# ============================================================================
+# Cleaning
+# ============================================================================
+
+clean-flow:
+	rm -rf $(FLOW)/synth $(FLOW)/stamps $(FLOW)/equiv $(FLOW)/reports
+	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.log $(FLOW)/*.pass $(FLOW)/*.png

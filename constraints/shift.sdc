@@ -1,0 +1,9 @@
+# ============================================================================
+# shift.sdc : scan shift mode constraints
+# ============================================================================
+
+set channel_period 10000
+set fabric_period  10000
+set scan_enable    1
+
+source [file join [file dirname [info script]] tdmr.tcl]

@@ -1,0 +1,152 @@
+# ============================================================================
+# floorplan.tcl : scan flip-flops, outline, macros, pins and taps
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $build_dir/synth/tdmr.v
+link_design tdmr
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------------
+
+# SDFH has the pins of DFFHQN and two more, which odb cannot swap in place:
+# each flip-flop is made again under its own name with its own nets.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $scan_cell_map $master_name]} {
+        continue
+    }
+    set scan_master [$db findMaster [dict get $scan_cell_map $master_name]]
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+    }
+    incr swapped
+}
+puts "FLOORPLAN scan flip-flops $swapped"
+
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match DFF* $master_name] || [string match DHL* $master_name] || [string match DLL* $master_name]} {
+        error "[$inst getName] is a $master_name, which has no scan twin"
+    }
+}
+
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The core is sized from the scan netlist with its macros at the floorplan
+# utilization, long side east-west. A narrow margin keeps the rails off the
+# die edge, so that the M7 straps alone carry the supply pins.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+}
+set core_area   [expr {$cell_area / $utilization}]
+set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width  [expr {ceil($core_height * $aspect_ratio / (2 * $site_width)) * 2 * $site_width}]
+set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set die_height  [expr {$core_height + 2 * $core_margin_y}]
+puts [format "FLOORPLAN cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+          $cell_area $core_width $core_height $die_width $die_height \
+          [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y \
+                    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_west  $core_margin_x
+set core_south $core_margin_y
+set core_east  [expr {$core_margin_x + $core_width}]
+set core_north [expr {$core_margin_y + $core_height}]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+proc memories_of {master_name count} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != $count} {
+        error "[llength $found] instances of $master_name, $count expected"
+    }
+    return [lsort -dictionary $found]
+}
+
+proc size_of {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+proc place_memory {name x y orientation} {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# Delay memories flush with the east edge, pins facing west, and the gap
+# between them for the sd_ pins.
+lassign [memories_of fakeregfile_64x64 2] delay_lower delay_upper
+lassign [size_of fakeregfile_64x64] delay_width delay_height
+set delay_x       [expr {$core_east - $delay_width}]
+set delay_lower_y [expr {[snap [expr {$core_south + ($core_height - $delay_gap) / 2}] $row_height] - $delay_height}]
+set delay_upper_y [expr {$delay_lower_y + $delay_height + $delay_gap}]
+place_memory $delay_lower $delay_x $delay_lower_y R0
+place_memory $delay_upper $delay_x $delay_upper_y R0
+
+# Survivor memories flush with the south edge, west of the delay memories,
+# pins facing west. The traceback that reads both sits in the channels.
+lassign [memories_of fakeregfile_128x64 2] survivor_west survivor_east
+lassign [size_of fakeregfile_128x64] survivor_width
+set survivor_east_x [snap [expr {$delay_x - $survivor_gap - $survivor_width}] $site_width]
+set survivor_west_x [snap [expr {$survivor_east_x - $survivor_gap - $survivor_width}] $site_width]
+place_memory $survivor_west $survivor_west_x $core_south R0
+place_memory $survivor_east $survivor_east_x $core_south R0
+
+# Zone memory flush with the north edge in the centre, pins facing west
+# toward the AHB pins and the staging register.
+lassign [memories_of fakeram_256x64 1] zone
+lassign [size_of fakeram_256x64] zone_width zone_height
+set zone_x [snap [expr {$core_west + $zone_x_share * $core_width}] $site_width]
+place_memory $zone $zone_x [expr {$core_north - $zone_height}] R0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] pins.tcl]
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+save_stage floorplan
