@@ -1,0 +1,49 @@
+# ============================================================================
+# synth.tcl : gatesyn synthesis of tdmr at the slow corner
+# ============================================================================
+
+# gatesyn tools/synth.tcl THREADS OUT_DIR SDC RTL_FILE...
+
+lassign $argv threads out_dir sdc
+set rtl_files [lrange $argv 3 end]
+file mkdir $out_dir
+
+set_thread_count $threads
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+foreach library $liberty_files {
+    read_liberty $library
+}
+set_dont_use $dont_use_cells
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_rtl -top tdmr {*}$rtl_files
+
+# Registers keep their names and polarity, so that equivalence and the
+# sign-off netlist check can pair them with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff $sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synthesize -effort medium -stages $out_dir/stages
+
+report_results                 > $out_dir/results.rpt
+report_cell_usage              > $out_dir/cells.rpt
+report_estimate -path_count 20 > $out_dir/estimate.rpt
+report_checks -path_count 20   > $out_dir/paths.rpt
+write_netlist $out_dir/tdmr.v
