@@ -180,7 +180,7 @@ model:
 	python3 model/test_model.py
 	rm -rf build/cases
 	python3 tests/gen_cases.py --out build/cases > build/cases.log
-	diff -r build/cases tests/cases > /dev/null || (echo "tests/cases differ from a fresh generation"; exit 1)
+	diff -r -x README.rst build/cases tests/cases > /dev/null || (echo "tests/cases differ from a fresh generation"; exit 1)
 	@echo "cases equal a fresh generation"
 
 cases:

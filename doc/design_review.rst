@@ -17,21 +17,21 @@ by plusargs. The specification carries every fix.
 ==== ======== ============================================== ============================================== ==============================
 Id   Severity Failing case                                   Fix                                            Covered by
 ==== ======== ============================================== ============================================== ==============================
-DR1  serious  With a hold pattern of 1, 0, 1, 0 and each     Each memory read port has a capture register   ``+test=hold_alternate`` and
-              memory read repeated after a held edge, every  outside the hold gates, which loads the data   ``+test=hold_random``,
-              read falls on a held edge and is lost again.   on the first held edge. A read is never        bit-exact against the model
-              The traceback then needs 128 active edges for  repeated.
+DR1  serious  With a hold pattern of 1, 0, 1, 0 and each     Each memory read port has a capture register   ``+test=holds``
+              memory read repeated after a held edge, every  outside the hold gates, which loads the data   (alternating, single and
+              read falls on a held edge and is lost again.   on the first held edge. A read is never        random holds), bit-exact
+              The traceback then needs 128 active edges for  repeated.                                      against the model
               its 64 reads, and the reorder buffer runs
               empty.
 
-DR2  serious  A command for zone 4 while zone 3 is staged    The staging register loads only during the     ``+test=zone`` (second command
-              and not yet applied reloads the staging        copy of an accepted command, and a zone        while one is open),
-              register under an open request. A hold during  command while another is open receives ERROR.  ``+test=reset_fabric`` (reset
+DR2  serious  A command for zone 4 while zone 3 is staged    The staging register loads only during the     ``+test=zones`` (second
+              and not yet applied reloads the staging        copy of an accepted command, and a zone        command while one is open),
+              register under an open request. A hold during  command while another is open receives ERROR.  ``+test=fabric_reset`` (reset
               that copy applies a mix of two zones and can   The staging register takes no reset.           with a request open)
               sample a word while it changes. A fabric reset
               with a request open opens the same window.
 
-DR3  serious  An AHB write whose address phase ends at the   Every transfer while the synchronised fabric   ``+test=reset_fabric``, with
+DR3  serious  An AHB write whose address phase ends at the   Every transfer while the synchronised fabric   ``+test=fabric_reset``, with
               edge that releases the fabric reset, or in the reset is active receives the two-cycle ERROR,  an access in every cycle
               synchroniser cycles before it, is answered     from response flip-flops that the reset does   around the reset and in the
               OKAY by logic still in reset and is lost.      not clear.                                     first cycle after it
@@ -66,9 +66,9 @@ DR8  minor    A register exchange three steps deep lacks the The exchange is fou
                                                                                                             bit-exact, loop latency at
                                                                                                             most 18) and ``+test=latency``
 
-DR9  minor    With the coefficient registers, the request    Every register that must act on a held edge    ``+test=hold_single`` (apply
-              synchroniser and the acknowledge under the     sits outside the hold gates, as the            on a one-cycle hold) and
-              hold gates, a one-cycle hold cannot apply a    specification lists in section 5.1.            ``+test=zone``
+DR9  minor    With the coefficient registers, the request    Every register that must act on a held edge    ``+test=zones`` (apply
+              synchroniser and the acknowledge under the     sits outside the hold gates, as the            on a one-cycle hold)
+              hold gates, a one-cycle hold cannot apply a    specification lists in section 5.1.
               zone set.
 
 DR10 minor    A 10% derate on the typical-only memory views  The constraints scale memory delays and checks Placed timing at SS
@@ -80,7 +80,7 @@ DR11 minor    A four-level tournament for the best state     Two-level selection
               takes about 1.5 ns at LVT.                     group of four states and then all pairs of the best-state stage (``runs/``)
                                                              four winners, in SLVT, about 0.93 ns.
 
-R1   serious  A channel reset during a hold cleared nothing  Every hold gate is open while the synchronised ``+test=reset_channel`` with
+R1   serious  A channel reset during a hold cleared nothing  Every hold gate is open while the synchronised ``+test=channel_reset`` with
               behind the hold gates, so the channel left     channel reset is active, whatever the hold.    ``fmt_hold`` high throughout
               reset with stale datapath and loop state.                                                     the reset
 
@@ -88,7 +88,7 @@ R2   serious  At a zone switch the last samples of the old   The formatter keeps
               zone, still in the pipeline, were processed    run-out of the old zone before it holds for    checks the old zone's beats
               with the settings of the new zone.             the apply (specification, section 5.4).        against its own settings
 
-R3   serious  A second zone command was accepted while the   A busy flag is set from acceptance to the end  ``+test=zone``
+R3   serious  A second zone command was accepted while the   A busy flag is set from acceptance to the end  ``+test=zones``
               first was still being copied, so the staging   of the handshake. A zone command while it is
               register took words of both zones.             set receives ERROR, and a zone-memory access
                                                              during the copy gets wait states.

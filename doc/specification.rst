@@ -126,37 +126,37 @@ Ports sit on the edge of the unit that they serve. Budgets count from the
 mean clock arrival at the block's registers. Every port is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output carries 10 fF.
 
-================ ===== ============= ===== ======================================= ================
-Port             Dir   Width         Edge  Function                                Budget (func)
-================ ===== ============= ===== ======================================= ================
-``afe_sample0``  in    8             west  reader 0 sample, two's complement       765 ps input
-``afe_sample1``  in    8             west  reader 1 sample                          765 ps input
-``afe_phase0``   out   7             west  reader 0 phase code                     765 ps output
-``afe_phase1``   out   7             west  reader 1 phase code                     765 ps output
-``fmt_hold``     in    1             north formatter hold                          530 ps input
-``ahb_hsel``     in    1             north AHB-Lite select                         1.1 ns input
-``ahb_haddr``    in    12            north AHB-Lite address                        1.1 ns input
-``ahb_htrans``   in    2             north AHB-Lite transfer type                  1.1 ns input
-``ahb_hwrite``   in    1             north AHB-Lite write                          1.1 ns input
-``ahb_hsize``    in    3             north AHB-Lite size                           1.1 ns input
-``ahb_hready``   in    1             north AHB-Lite ready in                       1.1 ns input
-``ahb_hwdata``   in    32            north AHB-Lite write data                     1.1 ns input
-``ahb_hrdata``   out   32            north AHB-Lite read data                      1.1 ns output
-``ahb_hreadyout`` out  1             north AHB-Lite ready out                      1.1 ns output
-``ahb_hresp``    out   1             north AHB-Lite response                       1.1 ns output
-``sd_valid``     out   1             east  output beat valid                       470 ps output
-``sd_bit0``      out   1             east  final decision, track 0                 470 ps output
-``sd_bit1``      out   1             east  final decision, track 1                 470 ps output
-``sd_sample0``   out   10            east  delayed equalized sample, reader 0      470 ps output
-``sd_sample1``   out   10            east  delayed equalized sample, reader 1      470 ps output
-``clk_ch``       in    1             south channel clock
-``clk_fab``      in    1             south fabric clock
-``rst_ch_n``     in    1             south channel reset, active low
-``rst_fab_n``    in    1             south fabric reset, active low
-``scan_en``      in    1             south scan shift enable
-``scan_in``      in    16            south scan chain inputs                       shift only
-``scan_out``     out   16            south scan chain outputs                      shift only
-================ ===== ============= ===== ======================================= ================
+================= === ===== ===== ================================== =============
+Port              Dir Width Edge  Function                           Budget (func)
+================= === ===== ===== ================================== =============
+``afe_sample0``   in  8     west  reader 0 sample, two's complement  765 ps input
+``afe_sample1``   in  8     west  reader 1 sample                    765 ps input
+``afe_phase0``    out 7     west  reader 0 phase code                765 ps output
+``afe_phase1``    out 7     west  reader 1 phase code                765 ps output
+``fmt_hold``      in  1     north formatter hold                     530 ps input
+``ahb_hsel``      in  1     north AHB-Lite select                    1.1 ns input
+``ahb_haddr``     in  12    north AHB-Lite address                   1.1 ns input
+``ahb_htrans``    in  2     north AHB-Lite transfer type             1.1 ns input
+``ahb_hwrite``    in  1     north AHB-Lite write                     1.1 ns input
+``ahb_hsize``     in  3     north AHB-Lite size                      1.1 ns input
+``ahb_hready``    in  1     north AHB-Lite ready in                  1.1 ns input
+``ahb_hwdata``    in  32    north AHB-Lite write data                1.1 ns input
+``ahb_hrdata``    out 32    north AHB-Lite read data                 1.1 ns output
+``ahb_hreadyout`` out 1     north AHB-Lite ready out                 1.1 ns output
+``ahb_hresp``     out 1     north AHB-Lite response                  1.1 ns output
+``sd_valid``      out 1     east  output beat valid                  470 ps output
+``sd_bit0``       out 1     east  final decision, track 0            470 ps output
+``sd_bit1``       out 1     east  final decision, track 1            470 ps output
+``sd_sample0``    out 10    east  delayed equalized sample, reader 0 470 ps output
+``sd_sample1``    out 10    east  delayed equalized sample, reader 1 470 ps output
+``clk_ch``        in  1     south channel clock
+``clk_fab``       in  1     south fabric clock
+``rst_ch_n``      in  1     south channel reset, active low
+``rst_fab_n``     in  1     south fabric reset, active low
+``scan_en``       in  1     south scan shift enable
+``scan_in``       in  16    south scan chain inputs                  shift only
+``scan_out``      out 16    south scan chain outputs                 shift only
+================= === ===== ===== ================================== =============
 
 The sample, hold and AHB inputs are captured by flip-flops at their pins. The
 phase codes, ``sd_`` outputs and AHB outputs come straight from flip-flops.
@@ -491,16 +491,16 @@ high, then both high. ``ahb_hrdata`` is not defined in an ERROR response.
 
 The registers and the memory window are given in the following table.
 
-============= =========== ====== =================================================
-Address       Name        Access Function
-============= =========== ====== =================================================
-0x000         ``ID``      R      0x54444D52
-0x004         ``STATUS``  R      [0] busy, [1] request, [2] acknowledge (synchronised),
-                                 [3] channel in reset (synchronised), [12:8] last
-                                 accepted zone
-0x008         ``ZONE_CMD`` R/W   write: [4:0] zone to apply; read: last accepted zone
-0x800 - 0xFFF zone memory R/W    word w = haddr[10:3], half = haddr[2]
-============= =========== ====== =================================================
+=============== ============ ====== ======================================================
+Address         Name         Access Function
+=============== ============ ====== ======================================================
+0x000           ``ID``       R      0x54444D52
+0x004           ``STATUS``   R      [0] busy, [1] request, [2] acknowledge (synchronised),
+                                    [3] channel in reset (synchronised), [12:8] last
+                                    accepted zone
+0x008           ``ZONE_CMD`` R/W    write: [4:0] zone to apply; read: last accepted zone
+0x800 to 0xFFF  zone memory  R/W    word w = haddr[10:3], half = haddr[2]
+=============== ============ ====== ======================================================
 
 Writes to ``ID`` and ``STATUS`` are ignored with an OKAY response. Any other
 address below 0x800, and any transfer with ``ahb_hsize`` other than 2, gets
