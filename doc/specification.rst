@@ -97,8 +97,11 @@ address phase ends from the third rising edge of ``clk_fab`` after
 rises receives ERROR and has no effect. Edges are counted from the first that
 captures the new port level. The response flip-flops are not
 cleared by the synchronised reset, because an AHB-Lite slave cannot refuse an
-address phase. With no data phase open, ``ahb_hreadyout`` is high and
-``ahb_hresp`` is low.
+address phase. They are defined two cycles after the synchronised reset is
+asserted, from any power-up state. A transfer that is still in its data
+phase when the reset takes effect ends at once with OKAY, its read data are
+not defined and its write is lost. With no data phase open,
+``ahb_hreadyout`` is high and ``ahb_hresp`` is low.
 
 The fabric reset stops a running copy and clears the copy counter, the zone
 request, the busy flag and the last accepted zone. A zone set that had been

@@ -46,6 +46,7 @@ module fab_ahb (
   } response_t;
 
   logic        reset_n;
+  logic        error_first;
   response_t   state;
   response_t   next_state;
   response_t   memory_state;
@@ -89,8 +90,10 @@ module fab_ahb (
   // Response
   // ==========================================================================
 
-  // The response flops take no reset, so that they answer ERROR while the
-  // reset lasts. Every state returns to the decode states by itself.
+  // The response flops are not cleared by the reset, so that they answer
+  // ERROR while it lasts. In reset only ERROR or idle follow, from the
+  // transfer and the error_first flop alone, so the response is known after
+  // two reset cycles from any power-up state.
   always_comb begin
     case ({access_write, access_upper})
       2'b11:   memory_state = RESPONSE_WRITE_HIGH;
@@ -101,45 +104,60 @@ module fab_ahb (
 
   always_comb begin
     take = 1'b0;
-    case (state)
-      RESPONSE_ERROR_FIRST: begin
+    if (rst) begin
+      take = transfer;
+      if (transfer) begin
+        next_state = RESPONSE_ERROR_FIRST;
+      end
+      else if (error_first) begin
         next_state = RESPONSE_ERROR_SECOND;
       end
-      RESPONSE_COPY_WAIT: begin
-        next_state = copying ? RESPONSE_COPY_WAIT : memory_state;
-      end
-      RESPONSE_READ_ISSUE: begin
-        next_state = RESPONSE_READ_CAPTURE;
-      end
-      RESPONSE_READ_CAPTURE: begin
+      else begin
         next_state = RESPONSE_IDLE;
       end
-      default: begin
-        take = transfer;
-        if (!transfer || (!zone_window && !refused)) begin
+    end
+    else begin
+      case (state)
+        RESPONSE_ERROR_FIRST: begin
+          next_state = RESPONSE_ERROR_SECOND;
+        end
+        RESPONSE_COPY_WAIT: begin
+          next_state = copying ? RESPONSE_COPY_WAIT : memory_state;
+        end
+        RESPONSE_READ_ISSUE: begin
+          next_state = RESPONSE_READ_CAPTURE;
+        end
+        RESPONSE_READ_CAPTURE: begin
           next_state = RESPONSE_IDLE;
         end
-        else if (refused) begin
-          next_state = RESPONSE_ERROR_FIRST;
+        default: begin
+          take = transfer;
+          if (!transfer || (!zone_window && !refused)) begin
+            next_state = RESPONSE_IDLE;
+          end
+          else if (refused) begin
+            next_state = RESPONSE_ERROR_FIRST;
+          end
+          else if (copying) begin
+            next_state = RESPONSE_COPY_WAIT;
+          end
+          else if (!ahb_hwrite) begin
+            next_state = RESPONSE_READ_ISSUE;
+          end
+          else if (ahb_haddr[2]) begin
+            next_state = RESPONSE_WRITE_HIGH;
+          end
+          else begin
+            next_state = RESPONSE_WRITE_LOW;
+          end
         end
-        else if (copying) begin
-          next_state = RESPONSE_COPY_WAIT;
-        end
-        else if (!ahb_hwrite) begin
-          next_state = RESPONSE_READ_ISSUE;
-        end
-        else if (ahb_haddr[2]) begin
-          next_state = RESPONSE_WRITE_HIGH;
-        end
-        else begin
-          next_state = RESPONSE_WRITE_LOW;
-        end
-      end
-    endcase
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
     state <= next_state;
+    error_first <= rst ? transfer : (next_state == RESPONSE_ERROR_FIRST);
     ahb_hreadyout <= (next_state == RESPONSE_IDLE) | (next_state == RESPONSE_ERROR_SECOND)
                    | (next_state == RESPONSE_WRITE_LOW) | (next_state == RESPONSE_WRITE_HIGH);
     ahb_hresp <= (next_state == RESPONSE_ERROR_FIRST) | (next_state == RESPONSE_ERROR_SECOND);
