@@ -75,7 +75,8 @@
       "+test=zones +seed=7 +old_zone_last=1999",
       "+test=ahb +seed=8",
       "+test=case +case=extremes +seed=9",
-      "+test=case +case=unused_fields +seed=10"
+      "+test=case +case=unused_fields +seed=10",
+      "+test=case +case=low_snr +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

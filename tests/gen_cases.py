@@ -311,6 +311,16 @@ def unused_fields_plan(self_taps):
     return Plan("unused_fields", 1500, 9, [9], [settings], [(0, 9)], [Segment(0, recording)])
 
 
+def low_snr_plan(self_taps):
+    # Noise of 10 codes rms spreads the clipped errors of every branch over
+    # most of the 6-bit range, so that a change in one bit of a square can
+    # move the best state and with it the phase codes.
+    recording = Recording(pulse_width=0.9, interference=0.3, noise=10.0, advance=(0, 1),
+                          offset=(0.05, -0.05), drift=(1.0e-5, -1.0e-5))
+    settings = recorded_zone(recording, TARGET_WIDE, ((127, 127), (64, 64), (32, 32)), (0, 1), self_taps, 311)
+    return Plan("low_snr", 2000, 11, [11], [settings], [(0, 11)], [Segment(0, recording)])
+
+
 # ----------------------------------------------------------------------------
 # Checks on the generated data
 # ----------------------------------------------------------------------------
@@ -354,6 +364,24 @@ def check_extremes(case, channel_trace):
         raise GenerationError("phase code never wrapped")
 
 
+def check_square_bits(channel_trace, settings):
+    """Every square bit below bit 10 of every branch of both readers takes
+    both values. Bit 1 of a square is always zero, and bit 10 needs -32."""
+    expected = [zone.expected_values(settings.target[reader]) for reader in range(2)]
+    wanted = 0x3FD
+    for reader in range(2):
+        for branch in range(tdmr_model.BRANCHES):
+            ones = 0
+            zeros = 0
+            for entry in channel_trace:
+                square = zone.saturate(entry["y"][reader] - expected[reader][branch], 6) ** 2
+                ones |= square
+                zeros |= ~square
+            if ones & zeros & wanted != wanted:
+                raise GenerationError(f"reader {reader} branch {branch}: square bits "
+                                      f"{(ones & zeros & wanted) ^ wanted:#05x} never toggle")
+
+
 # ----------------------------------------------------------------------------
 # Generation
 # ----------------------------------------------------------------------------
@@ -389,12 +417,21 @@ def build_extremes(self_taps):
     return case, "both equalizer rails reached, phase code wraps"
 
 
+def build_low_snr(self_taps):
+    plan = low_snr_plan(self_taps)
+    case, channel, recording_channel = run_plan(plan, self_taps, record=True)
+    check_square_bits(channel.trace, plan.zone_sets[0])
+    errors, compared = check_bit_errors(case, recording_channel, plan, limit=0.25)
+    return case, f"square bits of every branch toggle, {errors} bit errors in {compared} decisions"
+
+
 BUILDERS = {
     "workload": lambda taps: build_channel_case(workload_plan(taps), taps),
     "latency": build_latency,
     "short": lambda taps: build_channel_case(short_plan(taps), taps),
     "extremes": build_extremes,
     "unused_fields": lambda taps: build_channel_case(unused_fields_plan(taps), taps),
+    "low_snr": build_low_snr,
 }
 
 
