@@ -20,10 +20,13 @@ LAYOUT      := flow/setup.tcl flow/settings.tcl tools/tools.mk $(CONSTRAINTS)
 
 export FLOW_BUILD = $(abspath $(FLOW))
 export FLOW_SDC   = $(abspath constraints/func.sdc)
+export FLOW_FINAL = $(abspath build/final)
+export FLOW_HANDOFF = $(abspath build/handoff)
 
 .DEFAULT_GOAL := place
 
 .PHONY: synth floorplan grid scan global place ci-flow check-floorplan equiv equiv-flow picture clean-flow FORCE
+.PHONY: cts route final gds views handoff layout-picture power-sources layout
 .PHONY: model cases bench early ci
 
 # ============================================================================
@@ -108,6 +111,88 @@ $(STAMPS)/place.sha: $(FLOW)/global.odb FORCE
 
 $(FLOW)/placed.odb: $(STAMPS)/place.sha
 	$(call layout,place)
+
+# ============================================================================
+# Clock tree, routing and finishing
+# ============================================================================
+
+FINAL   := build/final
+HANDOFF := build/handoff
+LATE    := flow/corners.tcl $(LAYOUT)
+
+cts: $(FLOW)/cts.odb
+
+$(STAMPS)/cts.sha: $(FLOW)/placed.odb FORCE
+	$(call hash,cts,$(FLOW)/placed.odb flow/cts.tcl $(LATE))
+
+$(FLOW)/cts.odb: $(STAMPS)/cts.sha
+	$(call layout,cts)
+
+route: $(FLOW)/routed.odb
+
+$(STAMPS)/route.sha: $(FLOW)/cts.odb FORCE
+	$(call hash,route,$(FLOW)/cts.odb flow/route.tcl $(LATE))
+
+$(FLOW)/routed.odb: $(STAMPS)/route.sha
+	$(call layout,route)
+
+final: $(FINAL)/tdmr.def
+
+$(STAMPS)/final.sha: $(FLOW)/routed.odb FORCE
+	$(call hash,final,$(FLOW)/routed.odb flow/finish.tcl $(LATE))
+
+$(FINAL)/tdmr.def: $(STAMPS)/final.sha
+	@mkdir -p $(FINAL)
+	$(call layout,finish)
+
+gds: $(FINAL)/tdmr.gds
+
+$(STAMPS)/gds.sha: $(FINAL)/tdmr.def FORCE
+	$(call hash,gds,$(FINAL)/tdmr.def flow/gds.py)
+
+$(FINAL)/tdmr.gds: $(STAMPS)/gds.sha
+	klayout -zz -rd def_file=$(FINAL)/tdmr.def -rd gds_file=$@ -rd flow_home=$(FLOW_HOME) -r flow/gds.py \
+	  > $(FLOW)/gds.log 2>&1 || (tail -n 20 $(FLOW)/gds.log; exit 1)
+	@grep -h '^GDS' $(FLOW)/gds.log || true
+
+# Each corner's timing view is written in a session of its own, from
+# constraints without the ports' driving cell, which the SoC supplies.
+views: handoff
+
+handoff: $(HANDOFF)/tdmr_ff.lib $(HANDOFF)/tdmr.gds
+
+$(STAMPS)/views.sha: $(FINAL)/tdmr.def FORCE
+	$(call hash,views,$(FINAL)/tdmr.def flow/views.tcl $(LATE))
+
+$(HANDOFF)/tdmr_ss.lib: $(STAMPS)/views.sha
+	@mkdir -p $(HANDOFF)/constraints
+	sed '/set_driving_cell/d' constraints/tdmr.tcl > $(HANDOFF)/constraints/tdmr.tcl
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/constraints/
+	FLOW_VIEW_CORNER=slow $(PNR) flow/views.tcl > $(FLOW)/views_slow.log 2>&1 \
+	  || (tail -n 20 $(FLOW)/views_slow.log; exit 1)
+
+$(HANDOFF)/tdmr_ff.lib: $(HANDOFF)/tdmr_ss.lib
+	FLOW_VIEW_CORNER=fast $(PNR) flow/views.tcl > $(FLOW)/views_fast.log 2>&1 \
+	  || (tail -n 20 $(FLOW)/views_fast.log; exit 1)
+	rm -rf $(HANDOFF)/constraints
+
+$(HANDOFF)/tdmr.gds: $(FINAL)/tdmr.gds
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL)/tdmr.gds $(FINAL)/tdmr.v $(HANDOFF)/
+
+layout-picture: $(FINAL)/layout.png
+
+$(FINAL)/layout.png: $(FINAL)/tdmr.def flow/picture.tcl
+	DEF=$(FINAL)/tdmr.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 1 -exit flow/picture.tcl > $(FLOW)/layout_picture.log 2>&1 \
+	  || (tail -n 5 $(FLOW)/layout_picture.log; exit 1)
+
+# Feed points of the IR check, where the chip's M8 straps cross the M7 ones
+power-sources: signoff/tdmr_sources.toml
+
+signoff/tdmr_sources.toml: $(FINAL)/tdmr.def scripts/power_sources.py
+	python3 scripts/power_sources.py $(FINAL)/tdmr.def $@
+
+layout: cts route final gds handoff layout-picture power-sources
 
 # ============================================================================
 # Checks
@@ -200,6 +285,26 @@ ci: | build
 	$(MAKE) early
 
 # ============================================================================
+# Scan shift and reset checks
+# ============================================================================
+
+# Both take the placed netlist, and the routed one with
+# CHECK_NETLIST=build/final/tdmr.v.
+CHECK_NETLIST ?= $(FLOW)/placed.v
+
+.PHONY: scan-shift xcheck
+
+scan-shift: | build
+	python3 scripts/scan_shift.py --simulator '$(CHECK_SIM_GATES)' --work build/verif/scan-shift $(CHECK_NETLIST)
+
+# The RTL and the netlist from power-up. Both run, and either failing fails.
+xcheck: | build
+	@status=0; \
+	python3 scripts/xcheck.py --simulator '$(CHECK_SIM)' --work build/verif/xcheck-rtl rtl || status=1; \
+	python3 scripts/xcheck.py --simulator '$(CHECK_SIM_GATES)' --work build/verif/xcheck-netlist $(CHECK_NETLIST) || status=1; \
+	exit $$status
+
+# ============================================================================
 # Picture
 # ============================================================================
 
@@ -216,3 +321,19 @@ $(FLOW)/placed.png: $(FLOW)/placed.odb scripts/layout_image.tcl
 clean-flow:
 	rm -rf $(FLOW)/synth $(FLOW)/stamps $(FLOW)/equiv $(FLOW)/reports
 	rm -f $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.v $(FLOW)/*.log $(FLOW)/*.pass $(FLOW)/*.png
+	rm -rf $(FINAL) $(HANDOFF)
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+# Targets that sign-off does not measure, on the routed layout in
+# build/final once it exists and on the placed one until then. TARGETS_ARGS
+# passes options to the driver, such as --stage placed or --only slvt_share.
+TARGETS_DIR := build/targets
+
+.PHONY: targets
+targets: | build
+	@mkdir -p $(TARGETS_DIR)
+	OPENROAD="$(OPENROAD)" TARGETS_SIM="$(TARGETS_SIM)" TARGETS_SIM_WINDOW='$(TARGETS_SIM_WINDOW)' \
+	  python3 scripts/targets.py --work $(TARGETS_DIR) --report $(TARGETS_DIR)/report.txt $(TARGETS_ARGS)

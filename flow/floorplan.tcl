@@ -61,8 +61,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
 }
 set core_area   [expr {$cell_area / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_height * $aspect_ratio / (2 * $site_width)) * 2 * $site_width}]
+
+# The core height is a whole number of eight rows (2.16 um), a multiple of
+# the M4 pitch too, so that memories flush with the south and the north
+# edge meet the same M4 tracks. Width and height share the rounding, which
+# keeps both the utilization and the aspect ratio near their targets.
+set exact_height [expr {sqrt($core_area / $aspect_ratio)}]
+set row_group    [expr {8 * $row_height}]
+set core_height  [expr {max(1, round($exact_height / $row_group)) * $row_group}]
+set core_width   [expr {sqrt($core_area * $aspect_ratio * $core_height / $exact_height)}]
+set core_width   [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 puts [format "FLOORPLAN cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
@@ -73,6 +81,15 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y \
                     [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# A memory whose origin lies on a row edge has its M4 pins 12 nm off the
+# platform's M4 tracks, where the router finds no access to them. The M4
+# tracks are laid through the pins instead.
+set m4_pitch  0.048
+set m4_offset 0.024
+set m5_pitch  0.048
+odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $m4_offset -y_pitch $m4_pitch
 
 set core_west  $core_margin_x
 set core_south $core_margin_y
@@ -110,6 +127,16 @@ proc snap {value step} {
     return [expr {round($value / $step) * $step}]
 }
 
+# Pins that stand on an M5 track are reached through one column of stacked
+# vias, which the router cannot space. Such a memory moves one site west.
+proc clear_of_m5 {x} {
+    global m5_pitch site_width
+    if {round($x * 1000) % round($m5_pitch * 1000) == 0} {
+        return [expr {$x - $site_width}]
+    }
+    return $x
+}
+
 # Delay memories flush with the east edge, pins facing west, and the gap
 # between them for the sd_ pins.
 lassign [memories_of fakeregfile_64x64 2] delay_lower delay_upper
@@ -117,6 +144,12 @@ lassign [size_of fakeregfile_64x64] delay_width delay_height
 set delay_x       [expr {$core_east - $delay_width}]
 set delay_lower_y [expr {[snap [expr {$core_south + ($core_height - $delay_gap) / 2}] $row_height] - $delay_height}]
 set delay_upper_y [expr {$delay_lower_y + $delay_height + $delay_gap}]
+
+# The delay memories stand clear of the core edges, so each moves by less
+# than one track until its pins meet the M4 tracks.
+set pin_phase [expr {$m4_offset - 0.012}]
+set delay_lower_y [expr {[snap [expr {$delay_lower_y - $pin_phase}] $m4_pitch] + $pin_phase}]
+set delay_upper_y [expr {[snap [expr {$delay_upper_y - $pin_phase}] $m4_pitch] + $pin_phase}]
 place_memory $delay_lower $delay_x $delay_lower_y R0
 place_memory $delay_upper $delay_x $delay_upper_y R0
 
@@ -124,8 +157,8 @@ place_memory $delay_upper $delay_x $delay_upper_y R0
 # pins facing west. The traceback that reads both sits in the channels.
 lassign [memories_of fakeregfile_128x64 2] survivor_west survivor_east
 lassign [size_of fakeregfile_128x64] survivor_width
-set survivor_east_x [snap [expr {$delay_x - $survivor_gap - $survivor_width}] $site_width]
-set survivor_west_x [snap [expr {$survivor_east_x - $survivor_gap - $survivor_width}] $site_width]
+set survivor_east_x [clear_of_m5 [snap [expr {$delay_x - $survivor_gap - $survivor_width}] $site_width]]
+set survivor_west_x [clear_of_m5 [snap [expr {$survivor_east_x - $survivor_gap - $survivor_width}] $site_width]]
 place_memory $survivor_west $survivor_west_x $core_south R0
 place_memory $survivor_east $survivor_east_x $core_south R0
 
@@ -133,8 +166,20 @@ place_memory $survivor_east $survivor_east_x $core_south R0
 # toward the AHB pins and the staging register.
 lassign [memories_of fakeram_256x64 1] zone
 lassign [size_of fakeram_256x64] zone_width zone_height
-set zone_x [snap [expr {$core_west + $zone_x_share * $core_width}] $site_width]
+set zone_x [clear_of_m5 [snap [expr {$core_west + $zone_x_share * $core_width}] $site_width]]
 place_memory $zone $zone_x [expr {$core_north - $zone_height}] R0
+
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set phase [expr {([[$inst getBBox] yMin] - round($pin_phase * 1000)) % round($m4_pitch * 1000)}]
+        if {$phase != 0} {
+            error "[$inst getName] has its M4 pins $phase nm off the tracks"
+        }
+        if {[[$inst getBBox] xMin] % round($m5_pitch * 1000) == 0} {
+            error "[$inst getName] has its pins on an M5 track"
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Pins

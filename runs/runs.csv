@@ -12,3 +12,24 @@ early-01,2026-12-23,a2f8b9d-dirty,early,,,,,,,,signoff early on the placed DEF: 
 synth-03,2026-12-23,11f40ef,synth,,,,,,6972.9,38266,SELF_TAPS 12; nearest 50000 of the allowed 6 to 12
 layout-02,2026-12-23,11f40ef,global,0.0408,0.0,,0.0992,,,,clk_ch; clk_fab wns 0.8079; ideal clocks; 52.95% utilization at the floorplan
 layout-02,2026-12-23,11f40ef,detailed,0.0450,0.0,,,,,,clk_ch; clk_fab wns 0.7763; ideal clocks
+cts-01,2026-12-23,eb7fd39-dirty,cts,0.0053,0.0,0.0085,,,,,memory clock pins hung on the nearest ungated leaf net after the tree; 2549 hold buffers; not adopted
+cts-01,2026-12-23,eb7fd39-dirty,cts,0.0323,0.0,0.0100,,,,,memory clock pins hung through own buffers after the tree; 1952 hold buffers; not adopted
+cts-01,2026-12-23,eb7fd39-dirty,cts,0.0423,0.0,0.0101,,,,,memory clock pins left as sinks of the tree builder; 1351 hold buffers; adopted
+route-01,2026-12-23,eb7fd39-dirty,detailed,,,,,,,,no access to the 967 memory pins off the M4 tracks; M4 tracks moved through them
+route-01,2026-12-23,eb7fd39-dirty,detailed,,,,,353,,,east survivor memory pins on M5 tracks; memory moved one site west
+route-01,2026-12-23,eb7fd39-dirty,cts,0.0335,0.0,0.0100,,,,,1301 hold buffers
+route-01,2026-12-23,eb7fd39-dirty,global,0.0365,0.0,0.0105,0,,,,repaired on global routes; 439 hold buffers
+route-01,2026-12-23,eb7fd39-dirty,detailed,,,,,0,,,
+route-01,2026-12-23,eb7fd39-dirty,final,0.0417,0.0,0.0101,,0,,,extracted
+route-01,2026-12-23,eb7fd39-dirty,signoff,0.0486,0.0,0.0095,,,,,slack electrical clocks: 65 of 65 items pass
+route-02,2026-12-23,42b3287-dirty,floorplan,,,,,,,,392 rows in eight-row groups; 53.12% utilization at the floorplan
+route-02,2026-12-23,42b3287-dirty,global,0.0513,0.0,,,,,,placement; ideal clocks
+route-02,2026-12-23,42b3287-dirty,detailed,0.0766,0.0,,,,,,placement; ideal clocks
+route-02,2026-12-23,42b3287-dirty,cts,0.0448,0.0,0.0100,,,7809.1,42602,1345 hold buffers
+route-02,2026-12-23,42b3287-dirty,global,0.0451,0.0,0.0101,0,,7860.5,43188,repaired on global routes; 595 hold buffers
+route-02,2026-12-23,42b3287-dirty,detailed,,,,0,0,7860.5,43188,
+route-02,2026-12-23,42b3287-dirty,final,0.0514,0.0,0.0094,,0,7860.5,43188,extracted; fill in every row
+route-02,2026-12-23,42b3287-dirty,signoff,0.0585,0.0,0.0089,,,,,slack electrical clocks: 65 of 65 items pass
+route-02,2026-12-23,42b3287-dirty,signoff,,,,,0,6128.4,,placement macros grid routing drc lvs pass; antenna not applicable; area without memories
+ir-01,2026-12-23,42b3287-dirty,signoff,,,,,,,,power 42.98 mW; IR drop VDD 3.24% fails at the east delay memory; VSS 2.60%; workload named in full in a scratch configuration
+ir-01,2026-12-23,42b3287-dirty,final,0.0527,0.0,0.0102,,,7859.6,43167,trial in a scratch copy: M7 offset 7.4 um; IR drop VDD 2.30% VSS 2.43%; not applied

@@ -2,7 +2,7 @@
 # tdmr.toml : sign-off configuration of the tdmr block
 # ============================================================================
 
-include  = "signoff/tdmr.limits.toml"
+include  = ["signoff/tdmr.limits.toml", "signoff/tdmr_sources.toml"]
 design   = "design.json"
 patience = 3
 
@@ -80,4 +80,4 @@ reason = "flip-flops are swapped to scan flip-flops after the floorplan and stit
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1,old_zone_last=1999"
