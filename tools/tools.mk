@@ -1,5 +1,5 @@
 # ============================================================================
-# tools.mk : command lines of synthesis, layout and equivalence
+# tools.mk : command lines of synthesis, layout, simulation and equivalence
 # ============================================================================
 
 SYNTH_THREADS := 4
@@ -29,3 +29,24 @@ EQUIV_JOB = sed -e "s|@LIBERTY@|$(call quoted,$(LIBERTY))|" -e "s|@NETLIST@|$(2)
                 -e "s|@HINTS@|$(call quoted,$(3))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
                 tools/equiv.yaml > $(1)/job.yaml
 EQUIV = cd $(1) && eqcheck --config job.yaml
+
+# Gate-level workload run for the power target. The driver adds the files
+# and plusargs, and for one window TARGETS_SIM_WINDOW with the activity file
+# and the window's bounds in ps. Registers start from seeded random values,
+# as at power-up, so that no net spends a window at X, which the power
+# analysis cannot price.
+TARGETS_SIM_THREADS := 2
+TARGETS_SIM         = poppy sim -nospecify -initreg random:1 --threads $(TARGETS_SIM_THREADS) \
+                      --build-threads $(TARGETS_SIM_THREADS) --top tdmr_tb
+TARGETS_SIM_WINDOW  = --activity {saif} --activity-scope tdmr_tb.dut --activity-from {from_ps} -timeout {to_ps}
+
+# Clock tree: the builder trades skew for slack unless it is bounded, and
+# the port registers must stay near the mean arrival.
+export FLOW_CTS_OPTIONS := -max_skew 30
+
+# Scan shift and reset checks in four states. The scripts fill in {files},
+# a list of sources, and {top}, then add their plusargs. Netlists run from X
+# on the kit's cell models with the specify blocks off.
+CHECK_SIM_THREADS := 4
+CHECK_SIM         = poppy sim --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --seed 1 -f {files} --top {top}
+CHECK_SIM_GATES   = $(CHECK_SIM) -nospecify
