@@ -180,7 +180,11 @@ $(HANDOFF)/tdmr.gds: $(FINAL)/tdmr.gds
 	@mkdir -p $(HANDOFF)
 	cp $(FINAL)/tdmr.gds $(FINAL)/tdmr.v $(HANDOFF)/
 
-layout-picture: $(FINAL)/layout.png
+layout-picture: runs/layout.png
+
+# The README's picture is a reduced copy of the full one
+runs/layout.png: $(FINAL)/layout.png
+	convert $< -resize 640x -colors 96 $@
 
 $(FINAL)/layout.png: $(FINAL)/tdmr.def flow/picture.tcl
 	DEF=$(FINAL)/tdmr.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 1 -exit flow/picture.tcl > $(FLOW)/layout_picture.log 2>&1 \
@@ -280,7 +284,7 @@ early: $(FLOW)/placed.odb
 # The checks of every landing, in about 20 minutes
 ci: | build
 	$(MAKE) model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 	$(MAKE) ci-flow equiv-flow place check-floorplan
 	$(MAKE) early
 
@@ -337,3 +341,22 @@ targets: | build
 	@mkdir -p $(TARGETS_DIR)
 	OPENROAD="$(OPENROAD)" TARGETS_SIM="$(TARGETS_SIM)" TARGETS_SIM_WINDOW='$(TARGETS_SIM_WINDOW)' \
 	  python3 scripts/targets.py --work $(TARGETS_DIR) --report $(TARGETS_DIR)/report.txt $(TARGETS_ARGS)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff
+
+# Every level from the sources to GDS, the sign-off command and the
+# project's own checks. All of them run, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed.
+SIGNOFF_FLAGS ?=
+
+signoff: | build
+	$(MAKE) place layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tdmr $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(FINAL)/tdmr.v || status=1; \
+	$(MAKE) targets || status=1; \
+	exit $$status

@@ -76,6 +76,46 @@ stage  = "layout"
 reason = "flip-flops are swapped to scan flip-flops after the floorplan and stitched after the first placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and BUSY like IDLE, so only ahb_htrans[1] is decoded"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ch_n"]
+to     = ["u_input.u_reset_sync.first_stage"]
+reason = "asynchronous channel reset port, synchronised by two clk_ch flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fab_n"]
+to     = ["u_ahb.u_reset_sync.first_stage"]
+reason = "asynchronous fabric reset port, synchronised by two clk_fab flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_input.u_reset_sync.q"]
+reason = "the synchronised channel reset, read by the fabric side as channel-in-reset through its own two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_zone.request", "u_zone_apply.acknowledge"]
+reason = "single-bit four-phase zone handshake, each bit through two flip-flops of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_zone.g_staging[*].staged"]
+reason = "the staging register is held from the last copied word until busy clears, and the channel loads it only on the apply edge, which follows from the synchronised request"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
