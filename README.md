@@ -12,32 +12,63 @@ cross taps per reader, decides both tracks with a 16-state joint Viterbi
 detector, drives two coupled second-order timing loops back to the AFE and
 sends the final decisions with their equalized samples to the soft detector.
 Zone sets are loaded over AHB-Lite on a 400 MHz fabric clock. The block has
-about 38,000 cells and five SRAM macros.
+about 43,000 cells after layout and five SRAM macros.
 
 ![tdmr layout](runs/layout.png)
 
-**Status: not signed off.** The figures below come from commit `0cf52f2`
-and the runs named in the table. The layout has been placed; clock tree,
-routing, GDS and the full sign-off run are open.
+**Status: signed off.** One `make signoff` from a clean checkout of commit
+`9fa245b` gave SIGNOFF PASS (28 checks passed, the other six not
+applicable to this block) and the project's own scan shift, reset and
+target scripts all passed (run signoff-02 in `runs/`). The figures below
+come from that run. The RTL is frozen at commit `cb97d33` (2026-12-23);
+later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-The targets of the specification and the results measured so far are given
-below.
+The targets of the specification and the results measured on the signed-off
+layout are given below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Channel clock at SS, 0.63 V, 100 C, OCV | 850 MHz, slack >= 0 | +45 ps placed, ideal clocks | layout-02 |
-| Fabric clock | 400 MHz | +776 ps placed, ideal clocks | layout-02 |
+| Channel clock, SS 0.63 V 100 C, 5% OCV | 850 MHz, setup slack >= 0 | +58.9 ps | signoff-02 |
+| Hold, SS and FF, both modes | slack >= 0 | +9.8 ps (FF) | signoff-02 |
+| Fabric clock | 400 MHz, setup slack >= 0 | met in every scene; +0.80 ns in the flow's final timing | signoff-02 |
+| Scan shift mode | 100 MHz | +838 ps setup at SS | signoff-02 |
 | Throughput | 1.7 Gb/s | 1.7007 Gb/s | bench `workload` |
 | Loop latency | at most 18 cycles | 17 cycles | bench `latency` |
-| Utilization at the floorplan | 53% | 52.95% | layout-02 |
-| Aspect ratio | 1.25:1, long side east-west | 133.5 x 106.9 um die | layout-02 |
-| Scan | 16 chains, no mixed domains | 14 + 2 chains, 368 to 369 and 255 to 256 | layout-02 |
-| SLVT share | at most 32% of cells | open | |
-| Static IR drop | 3% per rail | open | |
-| Held standard-cell power | at most 15% of full load | open | |
-| Sign-off | SIGNOFF PASS | lock, design, bench, mutants and early checks pass | CI |
+| Held standard-cell power (TT) | at most 15% of full load | 4.9% (9.1% at SS) | signoff-02 targets |
+| SLVT share | at most 32% of cells | 0% (LVT, 35 RVT cells) | signoff-02 targets |
+| Static IR drop | 3% per rail | 2.43% (estimate) | signoff-02 |
+| Utilization at the floorplan | 53% | 53.12% | signoff-02 targets |
+| Outline | 1.25:1, long side east-west | 133.6 x 106.9 um die | signoff-02 |
+| Layers | signals M1 to M7, M8/M9 empty | nothing on M8 or M9 | signoff-02 |
+| Scan | 16 chains, clock gating | 14 clk_ch + 2 clk_fab chains, all 16 shifted | signoff-02 |
+| Size (estimate) | about 50,000 cells | 38,549 after synthesis, 43,167 after layout | signoff-02 |
+
+Memory timing rests on typical-only views scaled by 1.45 at SS and 0.75 at
+FF, and memory power on the estimates of the specification, so the slack
+at memory pins, the power and the IR drop are estimates.
+
+## Closed and open
+
+Closed: the specification and review table, the reference model, the
+full-size RTL, the testbench with its eleven runs, constraints by mode, the
+flow from synthesis to GDS and hand-off views, the sign-off run and the
+project's own checks.
+
+Open or weak, none of which fails a check:
+
+- One control mutant survives (`read_last` of the delay memory wrapper
+  stuck at 1), because the memory models hold their read data and no test
+  can then see the capture register's choice.
+- The `rtl` check rests 923 of 17,721 compare points, all in the branch
+  metric registers, on random cycles rather than a proof.
+- DRC is sampled by the sign-off command on 36 of 154 windows, and the
+  memories are black boxes in DRC and LVS.
+- The logic is not fenced into the regions of the floorplan table: a fence
+  for the west third cost 21% wire length for no slack (run place-02), so
+  the placer chooses where the units go.
+- Hold margin at FF is 9.8 ps.
 
 ## Repository
 
@@ -49,7 +80,7 @@ below.
 | `tests/` | case generator and generated cases |
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout stages (floorplan, grid, scan, placement) |
+| `flow/` | layout stages (floorplan, grid, scan, placement, clock tree, routing, GDS, views) |
 | `scripts/` | own checks of the floorplan, scan and targets |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table and records |
@@ -61,8 +92,10 @@ The tools that the project needs are the sign-off command `signoff`, the
 synthesis, layout, simulation and equivalence tools listed in
 `tools/README.rst`, OpenROAD, Verilator, KLayout and Python 3.11.
 
-    make ci        # the test command: model, bench, mutants, flow through placement, checks
-    make place     # synthesis, floorplan, grid, scan and placement into build/
+    make ci        # the test command: model, bench, coverage, mutants, flow through placement, checks
+    make signoff   # every stage to GDS and hand-off views, the sign-off command and the own checks
 
-`build/` is a link to a build folder outside the checkout, made by hand;
-CI makes a plain folder.
+The hand-off views (GDS, LEF, SS and FF Liberty, scan-inserted netlist,
+SPEF and the SDC of both modes) are written to `build/handoff/`; see
+`doc/integration.rst`. `build/` is a link to a build folder outside the
+checkout, made by hand; CI makes a plain folder.
