@@ -13,13 +13,17 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
-  // A write leaves the read port as it was
+  // The output after an edge without a read is not defined. The model
+  // inverts it, so that a design that reads it there fails its tests.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
-    else if (ce_in) begin
+    if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= ~rd_out;
     end
   end
 

@@ -22,9 +22,14 @@ module fakeregfile_64x64 (
     end
   end
 
+  // The output after an edge without a read is not defined. The model
+  // inverts it, so that a design that reads it there fails its tests.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+    end
+    else begin
+      rdata_out <= ~rdata_out;
     end
   end
 
