@@ -35,3 +35,4 @@ ir-01,2026-12-23,42b3287-dirty,signoff,,,,,,,,power 42.98 mW; IR drop VDD 3.24% 
 ir-01,2026-12-23,42b3287-dirty,final,0.0527,0.0,0.0102,,,7859.6,43167,trial in a scratch copy: M7 offset 7.4 um; IR drop VDD 2.30% VSS 2.43%; not applied
 signoff-01,2026-12-23,e816901,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,26 of 29 checks pass; structure and crossings listed afterwards; record needs --record; IR 2.43%
 signoff-02,2026-12-23,9fa245b,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,clean make signoff: SIGNOFF PASS (28 checks); scan shift reset and target scripts pass; IR 2.43%; 16 min 41 s
+signoff-03,2026-12-23,9b8f63a,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,inverting memory models; SIGNOFF PASS (29 checks with record); own scripts pass; held power 4.88%

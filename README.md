@@ -17,11 +17,13 @@ about 43,000 cells after layout and five SRAM macros.
 ![tdmr layout](runs/layout.png)
 
 **Status: signed off.** One `make signoff` from a clean checkout of commit
-`9fa245b` gave SIGNOFF PASS (28 checks passed, the other six not
-applicable to this block) and the project's own scan shift, reset and
-target scripts all passed (run signoff-02 in `runs/`). The figures below
-come from that run. The RTL is frozen at commit `cb97d33` (2026-12-23);
-later RTL changes need a reason from a report, a review or a failing test.
+`9fa245b` gave SIGNOFF PASS and the project's own scan shift, reset and
+target scripts all passed (run signoff-02 in `runs/`). After the memory
+models were made stricter at commit `9b8f63a`, the sign-off command and the
+own scripts ran again on the same layout and passed, with 29 checks
+including the record (run signoff-03). The figures below come from these
+two runs. The RTL is frozen at commit `cb97d33` (2026-12-23); later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -45,7 +47,10 @@ layout are given below.
 | Scan | 16 chains, clock gating | 14 clk_ch + 2 clk_fab chains, all 16 shifted | signoff-02 |
 | Size (estimate) | about 50,000 cells | 38,549 after synthesis, 43,167 after layout | signoff-02 |
 
-Memory timing rests on typical-only views scaled by 1.45 at SS and 0.75 at
+The design is one flat level, so flat timing across a hierarchy does not
+apply. The IR drop is the block's own, fed where the chip's assumed M8
+straps (one VDD and one VSS every 20 um) cross the block's M7 straps; the
+chip grid's drop comes on top of it. Memory timing rests on typical-only views scaled by 1.45 at SS and 0.75 at
 FF, and memory power on the estimates of the specification, so the slack
 at memory pins, the power and the IR drop are estimates.
 
@@ -58,9 +63,6 @@ project's own checks.
 
 Open or weak, none of which fails a check:
 
-- One control mutant survives (`read_last` of the delay memory wrapper
-  stuck at 1), because the memory models hold their read data and no test
-  can then see the capture register's choice.
 - The `rtl` check rests 923 of 17,721 compare points, all in the branch
   metric registers, on random cycles rather than a proof.
 - DRC is sampled by the sign-off command on 36 of 154 windows, and the
