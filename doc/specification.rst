@@ -579,8 +579,55 @@ north-centre AHB slave, staging and zone memory flush with the north edge
 Macros stay in N or FN orientation, so their M4 pins stay on a vertical edge
 that faces the logic. A channel beside a macro is either zero or at least
 14 um wide, so that its rows get taps. Signals use M1 to M7, and M8 and M9
-stay empty for the chip's grid. The block's grid has M1 and M2 rails, M5 and
-M6 straps, and M7 straps that carry the supply pins.
+stay empty for the chip's grid.
+
+The memories and pins are placed as the table gives. The logic regions are
+a guide for the placer and are not fenced, because a fence around the west
+third cost 21% of wire length and gained no slack (run place-02).
+
+8.1 Outline
+-----------
+
+The scan-inserted netlist of the signed-off layout has 7,450 um2 of cells
+and memories. At 53% this asks for a core of 14,057 um2, which at 1.25:1
+is 132.6 x 106.0 um. The core height is rounded to a whole number of
+eight rows (2.16 um), so that memories flush with the north and the south
+edge meet the same M4 tracks, and the width takes half of the rounding.
+The core is 132.516 x 105.840 um (53.12%), and a margin of 0.54 um on each
+side gives a die of 133.596 x 106.920 um.
+
+8.2 Power grid
+--------------
+
+The grid's layers are given in the following table.
+
+====== ============ ========== ========== ========== ============
+Layer  Use          Width (um) Space (um) Pitch (um) Offset (um)
+====== ============ ========== ========== ========== ============
+M1, M2 rails        0.018                 row
+M5     straps       0.120      0.072      5.4        0.300
+M6     straps       0.288      0.096      5.4        0.513
+M7     straps, pins 0.544      0.480      10.8       7.400
+====== ============ ========== ========== ========== ============
+
+The M7 straps carry the supply pins. The chip's M8 straps are taken as one
+VDD and one VSS strap every 20 um, so the grid is fed at 60 points per
+rail where they cross the M7 straps of their net. The M7 offset puts a
+strap of each rail over the delay memories at the east edge, whose supply
+otherwise came sideways on M6 and dropped 3.24% (run ir-01). The static
+drop is the block's own share of the chip's budget and is held to 3% per
+rail.
+
+8.3 Port budgets
+----------------
+
+A port budget is what the outside world leaves of the 1,176 ps channel
+period, counted from the mean clock arrival at the block's registers. The
+AFE leaves 1,176 - 765 = 411 ps, less 35 ps of uncertainty, so 376 ps
+remain from a sample pin to its flip-flop and from a phase-code flip-flop
+to its pin, and those flip-flops sit at the west pins. The soft detector
+leaves 671 ps for the ``sd_`` outputs, the formatter 611 ps for
+``fmt_hold``, and the AHB 2,500 - 1,100 - 75 = 1,325 ps on each side.
 
 9 Clock tree and test
 =====================
