@@ -36,3 +36,4 @@ ir-01,2026-12-23,42b3287-dirty,final,0.0527,0.0,0.0102,,,7859.6,43167,trial in a
 signoff-01,2026-12-23,e816901,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,26 of 29 checks pass; structure and crossings listed afterwards; record needs --record; IR 2.43%
 signoff-02,2026-12-23,9fa245b,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,clean make signoff: SIGNOFF PASS (28 checks); scan shift reset and target scripts pass; IR 2.43%; 16 min 41 s
 signoff-03,2026-12-23,9b8f63a,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,inverting memory models; SIGNOFF PASS (29 checks with record); own scripts pass; held power 4.88%
+signoff-04,2026-12-23,ce2160d,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,clean make signoff at ce2160d: SIGNOFF PASS (29 checks with record); own scripts pass; 16 min 46 s

@@ -34,3 +34,15 @@ lie within 2% of ``runs/signoff.csv``. The own scripts gave::
 The held-power ratio moved from 0.0487 to 0.0488, because the inverting
 memory outputs toggle in the model while the memories are idle. Slack,
 IR drop and the layout figures equal those of signoff-02.
+
+3 Clean rebuild
+===============
+
+A clean clone of commit ce2160d then ran ``make signoff`` from an empty
+build folder in 16 minutes 46 seconds (run signoff-04). It ended with exit
+code 0 and these lines::
+
+  SIGNOFF PASS tdmr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SCAN-SHIFT PASS: 16 chains shifted in build/final/tdmr.v
+  XCHECK PASS: every output known after reset in build/final/tdmr.v
+  targets: 9 passed, 0 failed

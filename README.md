@@ -17,12 +17,12 @@ about 43,000 cells after layout and five SRAM macros.
 ![tdmr layout](runs/layout.png)
 
 **Status: signed off.** One `make signoff` from a clean checkout of commit
-`9fa245b` gave SIGNOFF PASS and the project's own scan shift, reset and
-target scripts all passed (run signoff-02 in `runs/`). After the memory
-models were made stricter at commit `9b8f63a`, the sign-off command and the
-own scripts ran again on the same layout and passed, with 29 checks
-including the record (run signoff-03). The figures below come from these
-two runs. The RTL is frozen at commit `cb97d33` (2026-12-23); later RTL
+`ce2160d` gave SIGNOFF PASS (29 checks passed, the record included; six
+not applicable to this flat block), and the project's own scan shift,
+reset and target scripts all passed (run signoff-04, recorded in
+`runs/signoff-03.rst`). The figures below come from that run and the
+identical layout of signoff-02. Later commits change only documents and
+records. The RTL is frozen at commit `cb97d33` (2026-12-23); later RTL
 changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
