@@ -58,37 +58,37 @@ delay in the ``func`` mode, counted from the mean clock arrival at the block's
 registers. The reset value is the value that an output takes in reset
 (section 6).
 
-================= === ===== ===== =========== ============== ========= ========================================
-Port              Dir Width Edge  Clock       Budget         Reset     Function
-================= === ===== ===== =========== ============== ========= ========================================
-``afe_sample0``   in  8     west  ``clk_ch``  765 ps input             reader 0 sample, two's complement
-``afe_sample1``   in  8     west  ``clk_ch``  765 ps input             reader 1 sample, two's complement
-``afe_phase0``    out 7     west  ``clk_ch``  765 ps output  64        reader 0 phase code
-``afe_phase1``    out 7     west  ``clk_ch``  765 ps output  64        reader 1 phase code
-``fmt_hold``      in  1     north ``clk_ch``  530 ps input             formatter hold, high stops the channel
-``ahb_hsel``      in  1     north ``clk_fab`` 1.1 ns input             slave select
-``ahb_haddr``     in  12    north ``clk_fab`` 1.1 ns input             byte address
-``ahb_htrans``    in  2     north ``clk_fab`` 1.1 ns input             transfer type
-``ahb_hwrite``    in  1     north ``clk_fab`` 1.1 ns input             high for a write
-``ahb_hsize``     in  3     north ``clk_fab`` 1.1 ns input             transfer size, 2 only
-``ahb_hready``    in  1     north ``clk_fab`` 1.1 ns input             bus ready
-``ahb_hwdata``    in  32    north ``clk_fab`` 1.1 ns input             write data
-``ahb_hrdata``    out 32    north ``clk_fab`` 1.1 ns output  undefined read data
-``ahb_hreadyout`` out 1     north ``clk_fab`` 1.1 ns output  1         slave ready
-``ahb_hresp``     out 1     north ``clk_fab`` 1.1 ns output  0         response, high for ERROR
-``sd_valid``      out 1     east  ``clk_ch``  470 ps output  0         beat valid
-``sd_bit0``       out 1     east  ``clk_ch``  470 ps output  0         final decision, track 0
-``sd_bit1``       out 1     east  ``clk_ch``  470 ps output  0         final decision, track 1
-``sd_sample0``    out 10    east  ``clk_ch``  470 ps output  0         delayed equalized sample, reader 0
-``sd_sample1``    out 10    east  ``clk_ch``  470 ps output  0         delayed equalized sample, reader 1
-``clk_ch``        in  1     south                                      channel clock, 1.176 ns
-``clk_fab``       in  1     south                                      fabric clock, 2.5 ns
-``rst_ch_n``      in  1     south async                                channel reset, active low
-``rst_fab_n``     in  1     south async                                fabric reset, active low
-``scan_en``       in  1     south both        static in func           scan shift enable, 0 in func, 1 in shift
-``scan_in``       in  16    south by chain    shift only               scan chain inputs
-``scan_out``      out 16    south by chain    shift only               scan chain outputs
-================= === ===== ===== =========== ============== ========= ========================================
+================= === ===== ===== ===== =========== ============== ========= ========================================
+Port              Dir Width Edge  Layer Clock       Budget         Reset     Function
+================= === ===== ===== ===== =========== ============== ========= ========================================
+``afe_sample0``   in  8     west  M4    ``clk_ch``  765 ps input             reader 0 sample, two's complement
+``afe_sample1``   in  8     west  M4    ``clk_ch``  765 ps input             reader 1 sample, two's complement
+``afe_phase0``    out 7     west  M4    ``clk_ch``  765 ps output  64        reader 0 phase code
+``afe_phase1``    out 7     west  M4    ``clk_ch``  765 ps output  64        reader 1 phase code
+``fmt_hold``      in  1     north M5    ``clk_ch``  530 ps input             formatter hold, high stops the channel
+``ahb_hsel``      in  1     north M5    ``clk_fab`` 1.1 ns input             slave select
+``ahb_haddr``     in  12    north M5    ``clk_fab`` 1.1 ns input             byte address
+``ahb_htrans``    in  2     north M5    ``clk_fab`` 1.1 ns input             transfer type
+``ahb_hwrite``    in  1     north M5    ``clk_fab`` 1.1 ns input             high for a write
+``ahb_hsize``     in  3     north M5    ``clk_fab`` 1.1 ns input             transfer size, 2 only
+``ahb_hready``    in  1     north M5    ``clk_fab`` 1.1 ns input             bus ready
+``ahb_hwdata``    in  32    north M5    ``clk_fab`` 1.1 ns input             write data
+``ahb_hrdata``    out 32    north M5    ``clk_fab`` 1.1 ns output  undefined read data
+``ahb_hreadyout`` out 1     north M5    ``clk_fab`` 1.1 ns output  1         slave ready
+``ahb_hresp``     out 1     north M5    ``clk_fab`` 1.1 ns output  0         response, high for ERROR
+``sd_valid``      out 1     east  M4    ``clk_ch``  470 ps output  0         beat valid
+``sd_bit0``       out 1     east  M4    ``clk_ch``  470 ps output  0         final decision, track 0
+``sd_bit1``       out 1     east  M4    ``clk_ch``  470 ps output  0         final decision, track 1
+``sd_sample0``    out 10    east  M4    ``clk_ch``  470 ps output  0         delayed equalized sample, reader 0
+``sd_sample1``    out 10    east  M4    ``clk_ch``  470 ps output  0         delayed equalized sample, reader 1
+``clk_ch``        in  1     south M5                                         channel clock, 1.176 ns
+``clk_fab``       in  1     south M5                                         fabric clock, 2.5 ns
+``rst_ch_n``      in  1     south M5    async                                channel reset, active low
+``rst_fab_n``     in  1     south M5    async                                fabric reset, active low
+``scan_en``       in  1     south M5    both        static in func           scan shift enable, 0 in func, 1 in shift
+``scan_in``       in  16    south M5    by chain    shift only               scan chain inputs
+``scan_out``      out 16    south M5    by chain    shift only               scan chain outputs
+================= === ===== ===== ===== =========== ============== ========= ========================================
 
 The sample, hold and AHB inputs are captured by flip-flops at their pins. The
 phase codes, the ``sd_`` outputs and the AHB outputs come straight from

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000
+cells = 100000                 # a ceiling, twice the first estimate
 
 [limits]
 ir_drop_pct = 3.0
@@ -93,3 +93,14 @@ min    = 1.7
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max    = 18
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# 53% of the 7,450 um2 of cells and memories of the frozen scan-inserted
+# netlist is a core of 14,057 um2, 132.6 x 106.0 um at 1.25:1. With a ring
+# of 0.54 um the die is 133.6 x 107.1 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 14315
