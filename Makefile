@@ -360,3 +360,20 @@ signoff: | build
 	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(FINAL)/tdmr.v || status=1; \
 	$(MAKE) targets || status=1; \
 	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views in build/handoff against the RTL ports, the interface document,
+# the routed block and each other. A missing view fails the check instead of
+# being rebuilt. The second target damages copies of the views one at a time
+# and expects each check to fail on its copy.
+.PHONY: check-views check-views-damage
+check-views check-views-damage: PNR_THREADS := 4
+
+check-views: | build
+	python3 scripts/check_views.py --timer '$(PNR)' --work build/views_check
+
+check-views-damage: | build
+	python3 scripts/damage_views.py --timer '$(PNR)'
