@@ -196,7 +196,23 @@ power-sources: signoff/tdmr_sources.toml
 signoff/tdmr_sources.toml: $(FINAL)/tdmr.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL)/tdmr.def $@
 
-layout: cts route final gds handoff layout-picture power-sources
+# Cells coloured by unit, from their names or from the units that their
+# loads reach, and the routed length and slack of the AFE paths with the
+# sign-off run's slow parasitics
+.PHONY: units-picture units-paths
+units-picture: runs/units.png
+
+runs/units.png: $(FINAL)/tdmr.def scripts/units_dump.tcl scripts/units_image.py
+	UNITS_DB=$(FINAL)/tdmr.odb UNITS_DUMP=$(FLOW)/units.txt $(PNR) scripts/units_dump.tcl > $(FLOW)/units.log 2>&1 \
+	  || (tail -n 20 $(FLOW)/units.log; exit 1)
+	python3 scripts/units_image.py $(FLOW)/units.txt --image $@ --table $(FLOW)/units.tsv
+
+units-paths: $(FINAL)/tdmr.def
+	UNITS_DB=$(FINAL)/tdmr.odb UNITS_SPEF=build/signoff/tdmr/parasitics/SS.spef $(PNR) scripts/units_paths.tcl \
+	  > $(FLOW)/units_paths.log 2>&1 || (tail -n 20 $(FLOW)/units_paths.log; exit 1)
+	@grep -h '^PATH' $(FLOW)/units_paths.log
+
+layout: cts route final gds handoff layout-picture units-picture power-sources
 
 # ============================================================================
 # Checks
