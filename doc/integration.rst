@@ -10,8 +10,8 @@ Meadowlark-TDMR integration notes
 =======
 
 ``tdmr`` is the two-reader timing recovery and joint 16-state Viterbi detector
-of the read channel, delivered as one flat ASAP7 hard macro with about 50,000
-standard cells and five memory macros. The channel runs on ``clk_ch`` at
+of the read channel, delivered as one flat ASAP7 hard macro with about 38,500
+standard cells after synthesis, 43,000 after layout, and five memory macros. The channel runs on ``clk_ch`` at
 850 MHz and decides one bit per track per cycle, 1.7 Gb/s for the pair. The
 AHB-Lite configuration slave runs on ``clk_fab`` at 400 MHz, asynchronous to
 ``clk_ch``. The ports, registers and cycle rules are given in the
@@ -46,8 +46,9 @@ models that rests on a memory path is an estimate (section 8).
 
 The outline is a rectangle with an aspect ratio of 1.25:1, long side
 east-west, sized from the area of the synthesized and scan-inserted netlist at
-53% utilization. The plan estimated about 144 x 115 um of core, and the LEF
-gives the final outline. The block must be placed with each edge facing the
+53% utilization. The die is 133.596 x 106.920 um (14,284 um2), with a core
+of 132.516 x 105.840 um inside a margin of 0.54 um, and the LEF gives the
+same outline. The block must be placed with each edge facing the
 unit that it serves, as given in the following table.
 
 ===== ============================================================ ==============================

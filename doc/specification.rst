@@ -25,6 +25,14 @@ size is set by the number of self-track equalizer taps per reader,
 ``SELF_TAPS``, which may lie between 6 and 12. The value chosen after the
 first synthesis is given in section 10.
 
+The planned size is about 38,500 standard cells after synthesis and scan
+insertion, and about 43,000 after layout, with five memory macros. The first
+estimate of 50,000 cells was taken before any synthesis and assumed 8 self
+taps. At 8 taps synthesis gave 36,647 cells, and at 12, the largest number
+that the architecture allows, 38,266 before scan insertion (run synth-03).
+No allowed setting comes nearer the first estimate, so the block stays at
+12 taps and its planned size is the synthesized one.
+
 Every number in sections 4 to 6 is bit-exact between the RTL and the Python
 reference model (``model/tdmr_model.py``).
 
@@ -563,27 +571,57 @@ timed as a channel path (see ``constraints/``).
 
 The outline is a rectangle with an aspect ratio of 1.25:1, long side
 east-west, at 53% utilization at the floorplan, sized from the area of the
-synthesized and scan-inserted netlist. Data flow west to east, and the loop
-returns west.
+synthesized and scan-inserted netlist. The memories and pins are placed by
+script from the data flow. The standard cells are placed by the
+timing-driven placer with no fence or guide.
 
-============ ==================================================================================
-Region       Contents
-============ ==================================================================================
-west third   sample flip-flops at the pins, deskew, equalizer, timing loops, phase-code flip-flops
-centre       expected values and branch metrics around a compact ACS, placed as four butterflies
-east-centre  traceback, with both survivor memories flush with the south edge, pins facing west
-east         reorder buffer, sample delay with both delay memories flush with the east edge
-north-centre AHB slave, staging and zone memory flush with the north edge
-============ ==================================================================================
+The arrangement as built is given in the following table, from the placement
+of the signed-off layout (``runs/units.png``, run floorplan-01). A unit is
+named where most of its cell area lies.
+
+============= ==========================================================================
+Region        Contents
+============= ==========================================================================
+north-west    both timing loops, phase-code flip-flops at the AFE pins on the west edge
+north-centre  sample flip-flops and deskew history, AHB slave, zone staging, zone memory
+              flush with the north edge
+north-east    deskew line registers, both equalizers and their coefficient registers,
+              delay memory 1 flush with the east edge
+west, centre  expected values of reader 1 (west) and reader 0 (centre), branch metrics
+              below them, mostly in the south half
+south-west    ACS (12 of 16 states, the other four north of the branch metrics),
+              exchange beside survivor memory 0
+south-east    both survivor memories flush with the south edge, traceback between
+              survivor memory 1 and delay memory 0, sample delay along the west faces of
+              both delay memories, soft-detector pins on the east edge
+============= ==========================================================================
+
+The front end runs west to east along the north edge, from the AFE pins
+through the deskew to the equalizers, which sit beside the delay memories
+that they write and the coefficient registers that the zone staging loads.
+The equalized samples then fan out westward to the branch metrics, which
+with 12,000 cells are the largest unit and settle between the expected
+values above and the ACS below. The detector runs back east along the south
+edge, from the ACS through the exchange and the survivor memories to the
+traceback, the sample delay and the soft-detector pins. The timing loops
+take their tentative decisions from the exchange and their samples from the
+branch metrics' copies, and drive the phase codes at the west pins.
+
+The sample path from the AFE pins to the equalizer inputs has 4,677 um of
+routed wire on 727 nets. Its tightest segment is the deskew line through the
+multipliers into the equalizer product registers, at +101 ps at SS, and the
+pins reach the sample flip-flops with +175 ps. The phase-code path from the
+loop registers to the pins has 141 um of wire and +230 ps. Neither path is
+critical, so the data flow that the placer found stands. Net weights on
+these paths and a zone memory moved west each cost up to 0.9% of wire
+length and gained no slack, and a guide region was kept by the placer as a
+hard fence, as the west fence of run place-02 was, which cost 21% of wire
+length (run floorplan-01).
 
 Macros stay in N or FN orientation, so their M4 pins stay on a vertical edge
 that faces the logic. A channel beside a macro is either zero or at least
 14 um wide, so that its rows get taps. Signals use M1 to M7, and M8 and M9
 stay empty for the chip's grid.
-
-The memories and pins are placed as the table gives. The logic regions are
-a guide for the placer and are not fenced, because a fence around the west
-third cost 21% of wire length and gained no slack (run place-02).
 
 8.1 Outline
 -----------
@@ -625,7 +663,8 @@ A port budget is what the outside world leaves of the 1,176 ps channel
 period, counted from the mean clock arrival at the block's registers. The
 AFE leaves 1,176 - 765 = 411 ps, less 35 ps of uncertainty, so 376 ps
 remain from a sample pin to its flip-flop and from a phase-code flip-flop
-to its pin, and those flip-flops sit at the west pins. The soft detector
+to its pin. The phase-code flip-flops are placed at the pins, and the
+sample flip-flops about 49 um in, where the pin path keeps 175 ps. The soft detector
 leaves 671 ps for the ``sd_`` outputs, the formatter 611 ps for
 ``fmt_hold``, and the AHB 2,500 - 1,100 - 75 = 1,325 ps on each side.
 

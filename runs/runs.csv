@@ -37,3 +37,7 @@ signoff-01,2026-12-23,e816901,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,26 of 2
 signoff-02,2026-12-23,9fa245b,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,clean make signoff: SIGNOFF PASS (28 checks); scan shift reset and target scripts pass; IR 2.43%; 16 min 41 s
 signoff-03,2026-12-23,9b8f63a,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,inverting memory models; SIGNOFF PASS (29 checks with record); own scripts pass; held power 4.88%
 signoff-04,2026-12-23,ce2160d,signoff,0.0589,0.0,0.0098,0,0,6127.4,38549,clean make signoff at ce2160d: SIGNOFF PASS (29 checks with record); own scripts pass; 16 min 46 s
+floorplan-01,2026-12-23,8ef78a9,detailed,0.0766,0.0,,,,,,baseline placement; HPWL 204533 um; units picture and AFE path figures from the signed-off layout
+floorplan-01,2026-12-23,8ef78a9,detailed,0.0561,0.0,,,,,,trial: weight 5 on 653 sample and phase path nets; HPWL 205210 um; not adopted
+floorplan-01,2026-12-23,8ef78a9,detailed,0.0409,0.0,,,,,,trial: zone memory west; HPWL 205781 um; not adopted
+floorplan-01,2026-12-23,8ef78a9,global,0.0357,0.0,,,,,,probe: suggested region over the west 38% acts as a fence; HPWL 257966 um; not adopted
