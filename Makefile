@@ -26,7 +26,7 @@ export FLOW_HANDOFF = $(abspath build/handoff)
 .DEFAULT_GOAL := place
 
 .PHONY: synth floorplan grid scan global place ci-flow check-floorplan equiv equiv-flow picture clean-flow FORCE
-.PHONY: cts route final gds views handoff layout-picture power-sources layout
+.PHONY: cts route eco final gds views handoff layout-picture power-sources layout
 .PHONY: model cases bench early ci
 
 # ============================================================================
@@ -91,7 +91,7 @@ $(FLOW)/grid.odb: $(STAMPS)/grid.sha
 scan: $(FLOW)/scan.odb
 
 $(STAMPS)/scan.sha: $(FLOW)/grid.odb FORCE
-	$(call hash,scan,$(FLOW)/grid.odb flow/scan.tcl flow/pins.tcl $(LAYOUT))
+	$(call hash,scan,$(FLOW)/grid.odb flow/scan.tcl flow/chains.tcl flow/pins.tcl $(LAYOUT))
 
 $(FLOW)/scan.odb: $(STAMPS)/scan.sha
 	$(call layout,scan)
@@ -107,7 +107,7 @@ $(FLOW)/global.odb: $(STAMPS)/global.sha
 place: $(FLOW)/placed.odb
 
 $(STAMPS)/place.sha: $(FLOW)/global.odb FORCE
-	$(call hash,place,$(FLOW)/global.odb flow/place.tcl $(LAYOUT))
+	$(call hash,place,$(FLOW)/global.odb flow/place.tcl flow/chains.tcl $(LAYOUT))
 
 $(FLOW)/placed.odb: $(STAMPS)/place.sha
 	$(call layout,place)
@@ -136,10 +136,19 @@ $(STAMPS)/route.sha: $(FLOW)/cts.odb FORCE
 $(FLOW)/routed.odb: $(STAMPS)/route.sha
 	$(call layout,route)
 
+eco: $(FLOW)/eco.odb
+
+$(STAMPS)/eco.sha: $(FLOW)/routed.odb FORCE
+	$(call hash,eco,$(FLOW)/routed.odb flow/extract.tcl flow/eco.tcl $(LATE))
+
+$(FLOW)/eco.odb: $(STAMPS)/eco.sha
+	$(call layout,extract)
+	$(call layout,eco)
+
 final: $(FINAL)/tdmr.def
 
-$(STAMPS)/final.sha: $(FLOW)/routed.odb FORCE
-	$(call hash,final,$(FLOW)/routed.odb flow/finish.tcl $(LATE))
+$(STAMPS)/final.sha: $(FLOW)/eco.odb FORCE
+	$(call hash,final,$(FLOW)/eco.odb flow/finish.tcl $(LATE))
 
 $(FINAL)/tdmr.def: $(STAMPS)/final.sha
 	@mkdir -p $(FINAL)
@@ -212,7 +221,7 @@ units-paths: $(FINAL)/tdmr.def
 	  > $(FLOW)/units_paths.log 2>&1 || (tail -n 20 $(FLOW)/units_paths.log; exit 1)
 	@grep -h '^PATH' $(FLOW)/units_paths.log
 
-layout: cts route final gds handoff layout-picture units-picture power-sources
+layout: cts route eco final gds handoff layout-picture units-picture power-sources
 
 # ============================================================================
 # Checks
@@ -393,3 +402,37 @@ check-views: | build
 
 check-views-damage: | build
 	python3 scripts/damage_views.py --timer '$(PNR)'
+
+# ============================================================================
+# Hold repair and worst paths
+# ============================================================================
+
+# Hold slack by endpoint class on the tree before repair, and the repair's
+# buffers by the class that they serve, in the clock tree and the route
+# stage. Worst endpoints of the final layout with the sign-off run's
+# parasitics, one corner a session.
+HOLD               := build/hold
+SIGNOFF_PARASITICS := build/signoff/tdmr/parasitics
+
+.PHONY: hold-classes worst-paths
+hold-classes worst-paths: PNR_THREADS := 4
+
+hold-classes: $(FLOW)/cts.odb $(FINAL)/tdmr.def | build
+	@mkdir -p $(HOLD)/cts $(HOLD)/final
+	HOLD_STEP=slack HOLD_FROM=tree HOLD_OUT=$(realpath build)/hold $(PNR) scripts/hold_classes.tcl > $(HOLD)/slack.log 2>&1 \
+	  || (tail -n 20 $(HOLD)/slack.log; exit 1)
+	HOLD_STEP=buffers HOLD_DB=$(FLOW)/cts.odb HOLD_OUT=$(realpath build)/hold/cts $(PNR) scripts/hold_classes.tcl > $(HOLD)/cts/buffers.log 2>&1 \
+	  || (tail -n 20 $(HOLD)/cts/buffers.log; exit 1)
+	HOLD_STEP=buffers HOLD_DB=$(FINAL)/tdmr.odb HOLD_OUT=$(realpath build)/hold/final $(PNR) scripts/hold_classes.tcl > $(HOLD)/final/buffers.log 2>&1 \
+	  || (tail -n 20 $(HOLD)/final/buffers.log; exit 1)
+	python3 scripts/hold_classes.py slack $(HOLD) > $(HOLD)/slack_tables.txt
+	python3 scripts/hold_classes.py buffers $(HOLD)/final --slack $(HOLD) --earlier $(HOLD)/cts > $(HOLD)/final/buffer_tables.txt
+	@cat $(HOLD)/final/buffer_tables.txt
+
+worst-paths: $(FINAL)/tdmr.def | build
+	@mkdir -p $(HOLD)/worst
+	for corner in SS FF; do \
+	  WORST_CORNER=$$corner WORST_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef WORST_DB=$(FINAL)/tdmr.odb WORST_OUT=$(HOLD)/worst \
+	    $(PNR) scripts/worst_paths.tcl > $(HOLD)/worst/$$corner.log 2>&1 || (tail -n 20 $(HOLD)/worst/$$corner.log; exit 1); \
+	done
+	@grep -h '^WORST\|^GROUP' $(HOLD)/worst/*.log

@@ -16,15 +16,55 @@ set_wire_rc -clock -layer M5
 # Trees
 # ----------------------------------------------------------------------------
 
-# The memories stay sinks of the tree. The builder gives each memory clock
-# pin a leaf buffer of its own inside the register tree, at the registers'
-# latency, where a pin hung on a leaf by script after the tree came up to
-# 50 ps late and cost 600 more hold buffers.
+# The memories stay sinks of the tree. A pin hung on a register leaf by
+# script after the tree came up to 50 ps late and cost 600 more hold
+# buffers (run cts-01).
 set clock_buffer BUFx12f_ASAP7_75t_L
 
 # The upper half of the levels, the trunks, get the tree's non-default rule.
 clock_tree_synthesis -buf_list [list $clock_buffer] -root_buf $clock_buffer -sink_clustering_buffer $clock_buffer \
     -apply_ndr half {*}$::env(FLOW_CTS_OPTIONS)
+
+# ----------------------------------------------------------------------------
+# Memory clocks
+# ----------------------------------------------------------------------------
+
+# The builder gives each memory clock pin a leaf buffer of its own, at the
+# registers' latency. The memories' inputs then miss their 50 ps hold check
+# at both corners, while they keep over 500 ps of setup. Each pin is
+# therefore taken off its leaf buffer onto the buffer's input net, one
+# buffer earlier than the registers that launch into it, and the buffer
+# goes (run hold-01).
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $memory_masters} {
+        lappend memories $inst
+    }
+}
+foreach inst $memories {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+            continue
+        }
+        set leaf_net [$iterm getNet]
+        set leaf_buffer ""
+        foreach candidate [$leaf_net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set leaf_buffer [$candidate getInst]
+            }
+        }
+        if {$leaf_buffer eq "" || ![string match clkbuf_* [$leaf_buffer getName]] ||
+            [llength [$leaf_net getITerms]] != 2} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] has no leaf buffer of its own"
+        }
+        set trunk_net [[$leaf_buffer findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $trunk_net
+        odb::dbInst_destroy $leaf_buffer
+        odb::dbNet_destroy $leaf_net
+        puts "CTS [$inst getName]/[[$iterm getMTerm] getName] moved to [$trunk_net getName]"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Timing with the tree
@@ -39,6 +79,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 report_stage_timing tree
+write_db $build_dir/tree.odb
 
 # ----------------------------------------------------------------------------
 # Repair

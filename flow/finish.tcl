@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-load_stage routed
+load_stage eco
 
 set final_dir $::env(FLOW_FINAL)
 file mkdir $final_dir

@@ -9,6 +9,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 
 # ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+# The chains are stitched again by clock group, with the flip-flops where
+# the placement put them. Stitched so before the timing-driven placement,
+# they moved its result as much as a new seed does and cost 15 ps of setup
+# slack (run hold-01).
+source [file join [file dirname [info script]] chains.tcl]
+
+set block   [ord::get_db_block]
+set domains [scan_domains $block]
+set chains  [concat \
+    [order_by_groups [dict get $domains clk_ch]  $channel_chains] \
+    [order_by_groups [dict get $domains clk_fab] $fabric_chains]]
+stitch_chains $block $chains
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -29,10 +29,27 @@ report_stage_timing routed_globally
 set setup_margin 5
 set hold_margin  10
 
+# Slew and capacitance keep 10% in hand for the extraction to come. The
+# timer gives a net under case analysis no slew, while sign-off checks it,
+# and a clock gate's test enable on the scan_en tree ended 0.5 ps over its
+# limit there (run hold-01). The scan_en tree is therefore repaired with its
+# case analysis lifted.
+foreach {scene mode role} $scenes {
+    set_mode $scene
+    unset_case_analysis [get_ports scan_en]
+}
 global_route -start_incremental
-repair_design
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+foreach {scene mode role} $scenes {
+    set_mode $scene
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+}
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# On global routes the repair also pads ends that meet the margin, for the
+# wires still to come, which put 500 of its 564 buffers on ends with 10 to
+# 25 ps of hold slack (run hold-01). Only the ends under the margin are
+# repaired here.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 
