@@ -384,6 +384,16 @@ signoff: | build
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tdmr $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(FINAL)/tdmr.v || status=1; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) check-views || status=1; \
+	exit $$status
+
+# A release run: the whole sign-off, then the release bars on the same
+# build, in a folder of their own.
+.PHONY: release
+release: | build
+	@status=0; \
+	$(MAKE) signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/release --release || status=1; \
 	exit $$status
 
 # ============================================================================
