@@ -41,3 +41,8 @@ floorplan-01,2026-12-23,8ef78a9,detailed,0.0766,0.0,,,,,,baseline placement; HPW
 floorplan-01,2026-12-23,8ef78a9,detailed,0.0561,0.0,,,,,,trial: weight 5 on 653 sample and phase path nets; HPWL 205210 um; not adopted
 floorplan-01,2026-12-23,8ef78a9,detailed,0.0409,0.0,,,,,,trial: zone memory west; HPWL 205781 um; not adopted
 floorplan-01,2026-12-23,8ef78a9,global,0.0357,0.0,,,,,,probe: suggested region over the west 38% acts as a fence; HPWL 257966 um; not adopted
+hold-01,2026-12-23,810dc05,final,0.0358,0.0,0.0061,,,,,trial A: chains by clock group before global placement; 774 hold buffers; placement moved; not adopted
+hold-01,2026-12-23,810dc05,final,0.0503,0.0,0.0089,,,,,trial B: memory clocks one buffer earlier; route repairs missed ends only; 1291 hold buffers
+hold-01,2026-12-23,810dc05,signoff,0.0563,0.0,0.0051,,,,,trial C: B with chains by clock group after global placement; 644 hold buffers; slew 0.5 ps over on a scan_en clock gate
+hold-01,2026-12-23,810dc05,final,0.0487,0.0,0.0121,,,,,trial D: C with a route hold margin of 15 ps; 1045 hold buffers; not adopted
+hold-01,2026-12-23,a6afe73,signoff,0.0574,0.0,0.0100,,,7725.8,,trial E: C with ECO hold repair on extracted wires and scan_en slew repair; 675 hold buffers; adopted
