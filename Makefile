@@ -446,3 +446,16 @@ worst-paths: $(FINAL)/tdmr.def | build
 	    $(PNR) scripts/worst_paths.tcl > $(HOLD)/worst/$$corner.log 2>&1 || (tail -n 20 $(HOLD)/worst/$$corner.log; exit 1); \
 	done
 	@grep -h '^WORST\|^GROUP' $(HOLD)/worst/*.log
+
+# Clock entry points and insertion delay at SS and FF for the integration
+# notes, one corner a session, with the sign-off run's parasitics
+.PHONY: clock-latency
+clock-latency: PNR_THREADS := 4
+
+clock-latency: $(FINAL)/tdmr.def | build
+	@mkdir -p $(HOLD)
+	@for pair in slow:SS fast:FF; do \
+	  LATENCY_CORNER=$${pair%%:*} LATENCY_SPEF=$(SIGNOFF_PARASITICS)/$${pair##*:}.spef LATENCY_DB=$(FINAL)/tdmr.odb \
+	    $(PNR) scripts/clock_latency.tcl > $(HOLD)/latency_$${pair%%:*}.log 2>&1 || (tail -n 20 $(HOLD)/latency_$${pair%%:*}.log; exit 1); \
+	  grep -h '^ENTRY\|^LATENCY' $(HOLD)/latency_$${pair%%:*}.log; \
+	done
