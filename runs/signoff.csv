@@ -7,16 +7,16 @@ tdmr,bench_held_from_ns,3060.64
 tdmr,bench_held_to_ns,4471.84
 tdmr,bench_loop_latency_cycles,17
 tdmr,bench_throughput_gbps,1.7007
-tdmr,cell_area_um2,6127.38
+tdmr,cell_area_um2,5995.79
 tdmr,core_area_um2,14025.5
 tdmr,die_area_um2,14284.1
 tdmr,excepted_endpoints,6396
 tdmr,exceptions,7
-tdmr,hold_slack_ns,0.009847
+tdmr,hold_slack_ns,0.009997
 tdmr,max_delays_ns,3.528
 tdmr,period_ns,1.176
-tdmr,power_mw,42.9756
-tdmr,setup_slack_ns,0.058917
+tdmr,power_mw,43.2582
+tdmr,setup_slack_ns,0.057368
 tdmr,synth_cells,38549
 tdmr,timed_endpoints,23656
-tdmr,wire_length_um,229993
+tdmr,wire_length_um,234069
