@@ -11,18 +11,21 @@ Meadowlark-TDMR integration notes
 
 ``tdmr`` is the two-reader timing recovery and joint 16-state Viterbi detector
 of the read channel, delivered as one flat ASAP7 hard macro with about 38,500
-standard cells after synthesis, 43,000 after layout, and five memory macros. The channel runs on ``clk_ch`` at
-850 MHz and decides one bit per track per cycle, 1.7 Gb/s for the pair. The
-AHB-Lite configuration slave runs on ``clk_fab`` at 400 MHz, asynchronous to
-``clk_ch``. The ports, registers and cycle rules are given in the
-Meadowlark-TDMR interface document.
+standard cells after synthesis, 42,000 after layout, and five memory macros.
+The channel runs on ``clk_ch`` at 850 MHz and decides one bit per track per
+cycle, 1.7 Gb/s for the pair. The AHB-Lite configuration slave runs on
+``clk_fab`` at 400 MHz, asynchronous to ``clk_ch``. The ports, registers and
+cycle rules are given in the Meadowlark-TDMR interface document.
+
+Every figure in these notes comes from release run release-1.0, unless a
+section names another run.
 
 2 Hand-off views
 ================
 
 ``make handoff`` writes the views of the following table to
-``build/handoff/``, from the routed database. The README states whether that
-database has passed sign-off.
+``build/handoff/``, from the routed database. ``runs/release-1.0.rst`` gives
+the SHA-256 of each view of the release.
 
 =========== ================== ==================================================
 View        File               Contents
@@ -37,58 +40,110 @@ constraints ``tdmr_func.sdc``  ``func`` mode
 constraints ``tdmr_shift.sdc`` ``shift`` mode
 =========== ================== ==================================================
 
+``make check-views`` checks the views against the RTL ports, the port table of
+the interface document and the routed block. The Liberty models agree with
+the flat routed block within 2 ps on every port group at SS and FF (run
+views-01 shows how each check fails on a damaged view). Each model was
+written in a timer session of its own, from constraints without the ports'
+driving cell, so that the fast model keeps its own clock-to-output.
+
+The models are to be used as follows:
+
+* The models' delay arcs carry no derate and their check arcs do. The chip
+  must apply its 5% cell-delay derate to the block's arcs as to its own, and
+  must not derate the block's checks again.
+* ``rst_ch_n`` and ``rst_fab_n`` are asynchronous. Their arcs in the models
+  contain the clock latency, while the block bounds them with a maximum
+  delay of one channel cycle from the pin that ignores the latency, so their
+  arcs read 92 to 160 ps optimistic and must not be used. The chip must
+  deliver each reset to its pin within its own budget for asynchronous
+  resets and time it as a false path to the block.
+* ``ahb_htrans[0]`` is not used by the block and has no arc.
+
 The platform supplies no layout for its memory macros, so they appear in the
 GDS as cells of their own names without layout. Every figure in the Liberty
-models that rests on a memory path is an estimate (section 8).
+models that rests on a memory path is an estimate (section 10).
 
-3 Placement on the chip
-=======================
+3 Outline and pins
+==================
 
-The outline is a rectangle with an aspect ratio of 1.25:1, long side
-east-west, sized from the area of the synthesized and scan-inserted netlist at
-53% utilization. The die is 133.596 x 106.920 um (14,284 um2), with a core
-of 132.516 x 105.840 um inside a margin of 0.54 um, and the LEF gives the
-same outline. The block must be placed with each edge facing the
-unit that it serves, as given in the following table.
+The block is a rectangle of 133.596 x 106.920 um (14,284 um2), long side
+east-west, with its origin at the lower left corner. It must be placed in
+orientation N (R0), so that each edge faces the unit that it serves. The core
+is 132.516 x 105.840 um inside a margin of 0.54 um.
 
-===== ============================================================ ==============================
-Edge  Ports                                                        Neighbour
-===== ============================================================ ==============================
-west  ``afe_sample0``, ``afe_sample1``, ``afe_phase0``,            AFE
-      ``afe_phase1``
+The pins are given by edge in the following table. A span runs along the
+edge from the lower left corner, in um.
 
-north ``fmt_hold`` and every ``ahb_`` port                         formatter, AHB-Lite fabric
+===== ========================================== ===== ===== ============================
+Edge  Ports                                      Pins  Layer Span
+===== ========================================== ===== ===== ============================
+west  ``afe_sample0``, ``afe_sample1``,          30    M4    y 77.400 to 80.184
+      ``afe_phase0``, ``afe_phase1``
+north ``fmt_hold``                               1     M5    x 44.076
+north every ``ahb_`` port                        86    M5    x 56.652 to 64.716, with the
+                                                             unused ``ahb_htrans[0]`` at
+                                                             21.804
+east  ``sd_valid``, ``sd_bit0``, ``sd_bit1``,    23    M4    y 46.392 to 58.968
+      ``sd_sample0``, ``sd_sample1``
+south ``clk_ch``, ``clk_fab``, ``rst_ch_n``,     37    M5    x 5.964 to 73.932
+      ``rst_fab_n``, ``scan_en``, ``scan_in``,
+      ``scan_out``
+===== ========================================== ===== ===== ============================
 
-east  ``sd_valid``, ``sd_bit0``, ``sd_bit1``, ``sd_sample0``,      soft detector
-      ``sd_sample1``
+The neighbours are the AFE on the west edge, the formatter and the AHB-Lite
+fabric on the north edge, the soft detector on the east edge, and the clock,
+reset and test sources on the south edge.
 
-south ``clk_ch``, ``clk_fab``, ``rst_ch_n``, ``rst_fab_n``,        clock, reset and test sources
-      ``scan_en``, ``scan_in``, ``scan_out``
-===== ============================================================ ==============================
+4 Power
+=======
 
-The AFE retimes and captures on the far side of its own macro, and the port
-budgets assume that it does. Budgets count from the mean clock arrival at the
-block's registers, and the Liberty models time each port from the clock
-pins. The constraints take every port as driven by a
-``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF.
+The block's grid has M1 and M2 rails, M5 and M6 straps, and vertical M7
+straps of 0.544 um at a pitch of 10.8 um that carry the ``VDD`` and ``VSS``
+pins, 12 straps of each net. Signals use M1 to M7, and M8 and M9 are left
+empty for the chip's grid, which can run over the whole block.
 
-Signals use M1 to M7, and M8 and M9 are left empty for the chip's grid, which
-can run over the whole block. The block's own grid has M1 and M2 rails, M5 and
-M6 straps, and M7 straps that carry the VDD and VSS pins. The chip connects
-its M8 straps to these M7 pins where they cross. The static IR drop of the
-block is judged with feed points at those crossings, assuming one chip VDD
-strap and one chip VSS strap per 20 um. A coarser chip grid is outside that
-analysis. The block's limit is 3% per rail from the feed points, and the drop
-in the chip's grid adds to it.
+The static IR drop of the block is judged with the supply fed where the
+chip's M8 straps cross the M7 pins of their net. The chip's M8 straps are
+taken to run east-west, one ``VDD`` and one ``VSS`` strap every 20 um, the
+first ``VDD`` strap at y = 10 um and the first ``VSS`` strap at y = 20 um
+from the block's lower edge, which gives 60 feed points for each net. With
+the workload's power at TT the drop is 2.31% on ``VDD`` (at delay memory 0)
+and 2.44% on ``VSS`` (at survivor memory 1), within the block's own limit of
+3% a rail. That limit is the block's share of the chip's budget, and the
+drop of the chip's grid up to the M8 straps adds to it. A coarser M8 grid,
+or straps at other offsets, is outside that analysis.
 
-4 Clocks and resets
-===================
+5 Clocks
+========
 
-The two clocks are asynchronous, and the block assumes no phase or frequency
-relation between them. Every crossing inside the block is a two-flop
-synchroniser or held data qualified by a synchronised request. Both clocks
-enter on the south edge and drive the block's own trees. The clocks are given
-in the following table, with the uncertainties that the block is closed with.
+Both clocks enter on the south edge on M5: ``clk_ch`` at x = 72.492 um and
+``clk_fab`` at x = 61.068 um. Each drives the block's own tree. The two
+clocks are asynchronous, and every crossing inside the block is a two-flop
+synchroniser or held data qualified by a synchronised request.
+
+The insertion delay from each clock pin to the block's sinks is given in the
+following table, in ps, with the extracted parasitics and the 5% derate of
+the constraints. The earliest figure is an early arrival, the mean and the
+latest are late arrivals. Clock gates are part of the tree.
+
+=========== ====== ========= ===== ======== ===== ======
+Clock       Corner Sinks     Count Earliest Mean  Latest
+=========== ====== ========= ===== ======== ===== ======
+``clk_ch``  SS     registers 5,153 208.3    252.7 260.7
+``clk_ch``  SS     memories  8     193.4    224.6 230.8
+``clk_ch``  FF     registers 5,153 116.5    140.6 145.7
+``clk_ch``  FF     memories  8     109.6    126.7 130.4
+``clk_fab`` SS     registers 512   183.1    218.1 234.9
+``clk_fab`` SS     memory    1     165.0    189.0 189.0
+``clk_fab`` FF     registers 512   102.6    123.2 134.5
+``clk_fab`` FF     memory    1     95.9     109.3 109.3
+=========== ====== ========= ===== ======== ===== ======
+
+The chip's tree should balance the block's register mean against the
+registers that exchange data with it. The memories are clocked one buffer
+earlier than the registers by design. The block is closed with the
+uncertainties of the following table.
 
 =========== ======== ================= ================ ============
 Clock       Period   Setup uncertainty Hold uncertainty Shift period
@@ -96,6 +151,35 @@ Clock       Period   Setup uncertainty Hold uncertainty Shift period
 ``clk_ch``  1.176 ns 35 ps             8 ps             10 ns
 ``clk_fab`` 2.5 ns   75 ps             8 ps             10 ns
 =========== ======== ================= ================ ============
+
+6 Port budgets
+==============
+
+A port budget is the external delay that the block leaves to its neighbour.
+It is counted from the mean clock arrival at the block's registers, so the
+neighbour's clock must arrive at its own registers at that mean. The
+budgets are given in the following table.
+
+========================= =========== =========== ============================================================
+Ports                     Clock       Budget      Assumed of the neighbour
+========================= =========== =========== ============================================================
+``afe_sample0/1``         ``clk_ch``  765 ps in   the AFE launches at most 765 ps after the mean arrival
+``afe_phase0/1``          ``clk_ch``  765 ps out  the AFE retimes and captures on the far side of its macro
+``fmt_hold``              ``clk_ch``  530 ps in   the formatter launches at most 530 ps after the mean arrival
+``sd_*``                  ``clk_ch``  470 ps out  the soft detector captures 470 ps before the next edge
+``ahb_*`` inputs          ``clk_fab`` 1.1 ns in   the fabric launches at most 1.1 ns after the mean arrival
+``ahb_*`` outputs         ``clk_fab`` 1.1 ns out  the fabric captures 1.1 ns before the next edge
+``scan_in``, ``scan_out`` by chain    half period the tester, at 10 ns in ``shift``
+========================= =========== =========== ============================================================
+
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+as loaded with 10 fF, and every minimum input and output delay is zero from
+the mean arrival. The block meets hold with those minimums, so a neighbour
+that launches no earlier than the mean arrival is safe. The worst input hold
+slack at FF is +10.0 ps, on ``afe_sample1[2]``.
+
+7 Resets
+========
 
 Both resets are active low and asynchronous at the port. Each is synchronised
 in its own domain and then acts as a synchronous reset, so its clock must run
@@ -114,23 +198,13 @@ either order. The zone memory is never reset, so the zone sets survive both
 resets. The Meadowlark-TDMR interface, section 6, gives the port behaviour in
 each case.
 
-5 Scan
-======
+Each reset must be held low for its minimum time with its clock running.
+While the fabric reset acts, every AHB transfer receives the two-cycle ERROR
+response. After ``rst_ch_n`` rises, the third rising edge of ``clk_ch`` is
+the first that can consume a sample, and the channel runs with zero
+coefficients until software writes a zone command.
 
-Full scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, built from
-SDFH flip-flops and stitched by placement. A chain never mixes the two clock
-domains, and chain lengths are balanced within each domain. SDFH has only a
-QN output, so every flip-flop inverts along its chain, and the scan-inserted
-netlist gives each chain's order and length. The Meadowlark-TDMR interface,
-section 2, gives the clock of each chain and the budget of the scan ports.
-
-In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns
-(100 MHz). Every clock gate takes ``scan_en`` on its test enable, so every
-flip-flop shifts. Every memory enable is forced off while ``scan_en`` is 1,
-so shifting never reads or writes a memory. ``scan_en`` must be 0 in
-functional operation.
-
-6 Formatter hold and zone switch
+8 Formatter hold and zone switch
 ================================
 
 The formatter stops the channel by presenting ``fmt_hold`` high. A sample is
@@ -153,37 +227,69 @@ After a channel reset the coefficients are zero and the phase codes stay at
 64, so software must write a zone command and the formatter must hold once
 before the channel is used.
 
-7 Measured figures
-==================
+9 Scan
+======
+
+Full scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, built from
+SDFH flip-flops. A chain never mixes the two clock domains, and chain lengths
+are balanced within each domain. After placement the chains are stitched by
+clock group. SDFH has only a QN output, so every flip-flop inverts, and
+inverters on the scan nets add to the count. The chains of the hand-off
+netlist are given in the following table. A chain whose inversions are odd
+delivers the complement of the bit that was shifted in.
+
+===== ================ =========== ====== ========== ======
+Chain Ports            Clock       Length Inversions Output
+===== ================ =========== ====== ========== ======
+0     ``scan_in[0]``,  ``clk_ch``  368    386        true
+      ``scan_out[0]``
+1     index 1          ``clk_ch``  368    378        true
+2     index 2          ``clk_ch``  368    400        true
+3     index 3          ``clk_ch``  368    410        true
+4     index 4          ``clk_ch``  368    418        true
+5     index 5          ``clk_ch``  368    380        true
+6     index 6          ``clk_ch``  368    380        true
+7     index 7          ``clk_ch``  368    384        true
+8     index 8          ``clk_ch``  368    376        true
+9     index 9          ``clk_ch``  368    380        true
+10    index 10         ``clk_ch``  368    368        true
+11    index 11         ``clk_ch``  368    370        true
+12    index 12         ``clk_ch``  368    370        true
+13    index 13         ``clk_ch``  369    371        inverted
+14    index 14         ``clk_fab`` 256    258        true
+15    index 15         ``clk_fab`` 256    258        true
+===== ================ =========== ====== ========== ======
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns
+(100 MHz). Every clock gate takes ``scan_en`` on its test enable, so every
+flip-flop shifts. Every memory enable is forced off while ``scan_en`` is 1,
+so shifting never reads or writes a memory. ``scan_en`` must be 0 in
+functional operation.
+
+10 Measured figures and estimates
+=================================
 
 The figures that the SoC receives with the block are given in the following
-table. The held-power ratio is taken from the held and active windows of the
-workload run on the routed netlist at the typical corner.
+table, with the runs that measured them.
 
-================== ======================================== ========================================
-Figure             Target                                   Measured
-================== ======================================== ========================================
-loop latency       at most 18 cycles, 17 by design          measured by the workload run; see the
-                                                            README's targets table
+================== ============================ ========== ==========================
+Figure             Target                       Measured   Run
+================== ============================ ========== ==========================
+loop latency       at most 18 cycles            17 cycles  testbench latency run,
+                                                           release-1.0
+held-power ratio   at most 15% of full-load     5.16% (TT) workload run on the routed
+                   standard-cell power          9.27% (SS) netlist, release-1.0
+throughput         1.7 Gb/s for the pair        1.7007     workload run, release-1.0
+                                                Gb/s
+power              not a target                 43.26 mW   workload at TT, release-1.0
+IR drop            at most 3% a rail            2.44%      release-1.0
+================== ============================ ========== ==========================
 
-held-power ratio   at most 15% of full-load standard-cell   measured by the workload run; see the
-                   power                                    README's targets table
-
-throughput         1.7 Gb/s for the pair                    measured by the workload run; see the
-                                                            README's targets table
-
-decision latency L not a target                             measured by the latency run, recorded in
-                                                            the specification, section 10
-================== ======================================== ========================================
-
-8 Memory estimates
-==================
-
-The five memory macros have typical Liberty views only. The constraints scale
-their delays and checks by 1.45 at SS and by 0.75 at FF, so every timing
-figure that rests on a memory path, in the runs and in the hand-off Liberty
-models, is an estimate. The IR-drop analysis uses the macro power estimates of
-the following table.
+The five memory macros have typical Liberty views only. The constraints
+scale their delays and checks by 1.45 at SS and their delays by 0.75 at FF,
+so every timing figure that rests on a memory path, in the runs and in the
+hand-off Liberty models, is an estimate. The power and IR-drop figures rest
+on the macro power estimates of the following table, and are estimates too.
 
 ====================== ===== ==============
 Macro                  Count Power estimate

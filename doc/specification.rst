@@ -576,8 +576,8 @@ script from the data flow. The standard cells are placed by the
 timing-driven placer with no fence or guide.
 
 The arrangement as built is given in the following table, from the placement
-of the signed-off layout (``runs/units.png``, run floorplan-01). A unit is
-named where most of its cell area lies.
+of the signed-off layout (``runs/units.png``, runs floorplan-01 and
+signoff-05). A unit is named where most of its cell area lies.
 
 ============= ==========================================================================
 Region        Contents
@@ -607,11 +607,15 @@ traceback, the sample delay and the soft-detector pins. The timing loops
 take their tentative decisions from the exchange and their samples from the
 branch metrics' copies, and drive the phase codes at the west pins.
 
-The sample path from the AFE pins to the equalizer inputs has 4,677 um of
-routed wire on 727 nets. Its tightest segment is the deskew line through the
-multipliers into the equalizer product registers, at +101 ps at SS, and the
-pins reach the sample flip-flops with +175 ps. The phase-code path from the
-loop registers to the pins has 141 um of wire and +230 ps. Neither path is
+The sample path from the AFE pins to the equalizer inputs has 4,951 um of
+routed wire on 666 nets in the layout of run signoff-05. Its tightest
+segment is the deskew line through the multipliers into the equalizer
+product registers, at +102 ps at SS, and the pins reach the sample
+flip-flops with +191 ps. The phase-code path from the loop registers to the
+pins has 150 um of wire and +201 ps. These slacks are the layout tool's,
+with the sign-off parasitics, and the sign-off timer reads the phase-code
+path up to 24 ps better, because it counts the port budget from another
+register near the mean arrival (run floorplan-01). Neither path is
 critical, so the data flow that the placer found stands. Net weights on
 these paths and a zone memory moved west each cost up to 0.9% of wire
 length and gained no slack, and a guide region was kept by the placer as a
@@ -664,7 +668,7 @@ period, counted from the mean clock arrival at the block's registers. The
 AFE leaves 1,176 - 765 = 411 ps, less 35 ps of uncertainty, so 376 ps
 remain from a sample pin to its flip-flop and from a phase-code flip-flop
 to its pin. The phase-code flip-flops are placed at the pins, and the
-sample flip-flops about 49 um in, where the pin path keeps 175 ps. The soft detector
+sample flip-flops about 49 um in, where the pin path keeps 191 ps. The soft detector
 leaves 671 ps for the ``sd_`` outputs, the formatter 611 ps for
 ``fmt_hold``, and the AHB 2,500 - 1,100 - 75 = 1,325 ps on each side.
 
@@ -673,9 +677,15 @@ leaves 671 ps for the ``sd_`` outputs, the formatter 611 ps for
 
 Each clock enters on the south edge. The tree is built below the hold gates
 and the functional gates under them, with a non-default rule on its trunks.
-Full scan has 16 chains of SDFH flip-flops, stitched by placement. Chains
-never mix clock domains and are balanced within each domain. SDFH has only
-QN, so the chains invert.
+Each memory clock pin hangs on the trunk net one buffer above the register
+leaves, so that the memory is clocked before the registers that write it
+and its 50 ps input hold check needs fewer buffers (run hold-01).
+
+Full scan has 16 chains of SDFH flip-flops. Chains never mix clock domains
+and are balanced within each domain. After placement the chains are
+stitched by clock group, the flip-flops of one clock gate in a row, so that
+a chain passes from one gate's subtree to another only at a group boundary.
+SDFH has only QN, so the chains invert.
 
 10 Measured figures
 ===================

@@ -2,9 +2,9 @@
 .. floorplan-01.rst : placement by unit and guidance trials
 .. ===========================================================================
 
-=============================================
+==============================================
 floorplan-01: the floorplan as built, guidance
-=============================================
+==============================================
 
 1 Placement by unit
 ===================

@@ -2,9 +2,9 @@
 .. hold-01.rst : hold repair by endpoint class, causes and fixes
 .. ===========================================================================
 
-=====================================
+======================================
 hold-01: hold repair by endpoint class
-=====================================
+======================================
 
 1 Layout before
 ===============

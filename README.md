@@ -12,18 +12,18 @@ cross taps per reader, decides both tracks with a 16-state joint Viterbi
 detector, drives two coupled second-order timing loops back to the AFE and
 sends the final decisions with their equalized samples to the soft detector.
 Zone sets are loaded over AHB-Lite on a 400 MHz fabric clock. The block has
-about 43,000 cells after layout and five SRAM macros.
+about 38,500 cells after synthesis, 42,000 after layout, and five SRAM
+macros.
 
 ![tdmr layout](runs/layout.png)
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit
-`ce2160d` gave SIGNOFF PASS (29 checks passed, the record included; six
-not applicable to this flat block), and the project's own scan shift,
-reset and target scripts all passed (run signoff-04, recorded in
-`runs/signoff-03.rst`). The figures below come from that run and the
-identical layout of signoff-02. Later commits change only documents and
-records. The RTL is frozen at commit `cb97d33` (2026-12-23); later RTL
-changes need a reason from a report, a review or a failing test.
+**Status: signed off.** One `make signoff` with `--record` from a clean
+checkout of commit `d22d3fe` gave SIGNOFF PASS (28 checks passed, six not
+applicable to this flat block, the record written), and the project's own
+scan shift, reset, target and hand-off view checks all passed (run
+signoff-05, `runs/signoff-05.rst`). The figures below come from that run.
+Later commits change only documents, records and reporting scripts. The RTL
+is frozen at commit `cb97d33` (2026-12-23).
 
 ## Targets and measured results
 
@@ -32,45 +32,62 @@ layout are given below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Channel clock, SS 0.63 V 100 C, 5% OCV | 850 MHz, setup slack >= 0 | +58.9 ps | signoff-02 |
-| Hold, SS and FF, both modes | slack >= 0 | +9.8 ps (FF) | signoff-02 |
-| Fabric clock | 400 MHz, setup slack >= 0 | met in every scene; +0.80 ns in the flow's final timing | signoff-02 |
-| Scan shift mode | 100 MHz | +838 ps setup at SS | signoff-02 |
-| Throughput | 1.7 Gb/s | 1.7007 Gb/s | bench `workload` |
-| Loop latency | at most 18 cycles | 17 cycles | bench `latency` |
-| Held standard-cell power (TT) | at most 15% of full load | 4.9% (9.1% at SS) | signoff-02 targets |
-| SLVT share | at most 32% of cells | 0% (LVT, 35 RVT cells) | signoff-02 targets |
-| Static IR drop | 3% per rail | 2.43% (estimate) | signoff-02 |
-| Utilization at the floorplan | 53% | 53.12% | signoff-02 targets |
-| Outline | 1.25:1, long side east-west | 133.6 x 106.9 um die | signoff-02 |
-| Layers | signals M1 to M7, M8/M9 empty | nothing on M8 or M9 | signoff-02 |
-| Scan | 16 chains, clock gating | 14 clk_ch + 2 clk_fab chains, all 16 shifted | signoff-02 |
-| Size (estimate) | about 50,000 cells | 38,549 after synthesis, 43,167 after layout | signoff-02 |
+| Channel clock, SS 0.63 V 100 C, 5% OCV | 850 MHz, setup slack >= 0 | +57.4 ps | signoff-05 |
+| Hold, SS and FF, both modes | slack >= 0 | +10.0 ps (FF) | signoff-05 |
+| Fabric clock | 400 MHz, setup slack >= 0 | +752 ps at SS | signoff-05 |
+| Scan shift mode | 100 MHz | +4.70 ns clock setup, +831 ps on the bounded reset paths, at SS | signoff-05 |
+| Throughput | 1.7 Gb/s | 1.7007 Gb/s | signoff-05, bench `workload` |
+| Loop latency | at most 18 cycles | 17 cycles | signoff-05, bench `latency` |
+| Held standard-cell power (TT) | at most 15% of full load | 5.16% (9.27% at SS) | signoff-05 targets |
+| SLVT share | at most 32% of cells | 0% (LVT, 35 RVT cells) | signoff-05 targets |
+| Static IR drop | 3% per rail | 2.44% (estimate) | signoff-05 |
+| Utilization at the floorplan | 53% | 53.12% | signoff-05 targets |
+| Outline | 1.25:1, long side east-west, die area at most 14,315 um2 | 133.596 x 106.920 um, 14,284 um2 | signoff-05 |
+| Layers | signals M1 to M7, M8/M9 empty | nothing on M8 or M9 | signoff-05 |
+| Scan | 16 chains, clock gating | 14 clk_ch + 2 clk_fab chains, all 16 shifted | signoff-05 |
+| Size | planned from synthesis at 12 self taps | 38,549 after synthesis, 41,972 after layout | signoff-05 |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The IR drop is the block's own, fed where the chip's assumed M8
-straps (one VDD and one VSS every 20 um) cross the block's M7 straps; the
-chip grid's drop comes on top of it. Memory timing rests on typical-only views scaled by 1.45 at SS and 0.75 at
-FF, and memory power on the estimates of the specification, so the slack
-at memory pins, the power and the IR drop are estimates.
+straps (one VDD and one VSS every 20 um) cross the block's M7 straps, and
+the chip grid's drop comes on top of it. Memory timing rests on
+typical-only views scaled by 1.45 at SS and 0.75 at FF, and memory power on
+the estimates of the specification, so the slack at memory pins, the power
+and the IR drop are estimates.
+
+Closure since the first sign-off (run hold-01): the hold repair took 675
+buffers instead of 1,909, because the scan chains are stitched by clock
+group after placement, each memory is clocked one buffer earlier than the
+registers that write it, and the last hold ends are repaired by an ECO
+stage on extracted wires. The floorplan as built is shown by unit in
+`runs/units.png` and described in the specification, section 8 (run
+floorplan-01).
 
 ## Closed and open
 
 Closed: the specification and review table, the reference model, the
 full-size RTL, the testbench with its eleven runs, constraints by mode, the
-flow from synthesis to GDS and hand-off views, the sign-off run and the
-project's own checks.
+flow from synthesis to GDS and hand-off views with their checks, the
+sign-off run and the project's own checks.
 
 Open or weak, none of which fails a check:
 
-- The `rtl` check rests 923 of 17,721 compare points, all in the branch
+- The `rtl` check rests 914 of 17,721 compare points, all in the branch
   metric registers, on random cycles rather than a proof.
 - DRC is sampled by the sign-off command on 36 of 154 windows, and the
   memories are black boxes in DRC and LVS.
-- The logic is not fenced into the regions of the floorplan table: a fence
-  for the west third cost 21% wire length for no slack (run place-02), so
-  the placer chooses where the units go.
-- Hold margin at FF is 9.8 ps.
+- The logic is not fenced or guided into regions: a west fence cost 21%
+  wire length for no slack (run place-02), net weights and a moved zone
+  memory gained nothing, and a guide region acts as a fence (run
+  floorplan-01).
+- The worst setup path, +57.4 ps, runs through ten one-size full adders in
+  a branch metric (run signoff-05); a parallel-prefix mapping in synthesis
+  is the next step and has not been tried.
+- 162 hold buffers stay on the zone memory's write data, most of it fed
+  straight from `ahb_hwdata` with a minimum input delay of zero, and the
+  delay memories' data keep about one buffer a bit (run hold-01).
+- The Liberty models' reset arcs read 92 to 160 ps optimistic and must not
+  be used (run views-01, `doc/integration.rst`).
 
 ## Repository
 
@@ -83,7 +100,7 @@ Open or weak, none of which fails a check:
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | layout stages (floorplan, grid, scan, placement, clock tree, routing, GDS, views) |
-| `scripts/` | own checks of the floorplan, scan and targets |
+| `scripts/` | own checks of the floorplan, scan, targets and hand-off views; reports by unit, hold class and clock |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | runs table and records |
 | `tools/` | synthesis script and command lines of the tools |
@@ -96,6 +113,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
     make ci        # the test command: model, bench, coverage, mutants, flow through placement, checks
     make signoff   # every stage to GDS and hand-off views, the sign-off command and the own checks
+    make release   # make signoff, then the sign-off command's release bars
 
 The hand-off views (GDS, LEF, SS and FF Liberty, scan-inserted netlist,
 SPEF and the SDC of both modes) are written to `build/handoff/`; see
