@@ -35,12 +35,12 @@ export FLOW_HANDOFF = $(abspath build/handoff)
 
 # $(call hash,NAME,FILES) renews the stamp only when the content of the
 # files changes, so that a stage runs again for a new input and not for a
-# new date.
+# new date. Each call writes its own temporary file, so that make runs side
+# by side in one tree do not collide.
 define hash
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $(STAMPS)/$(1).new
-	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha || mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha
-	@rm -f $(STAMPS)/$(1).new
+	@new=$(STAMPS)/$(1).new.$$$$; sha256sum $(2) > $$new; \
+	  cmp -s $$new $(STAMPS)/$(1).sha && rm -f $$new || mv $$new $(STAMPS)/$(1).sha
 endef
 
 # $(call layout,STAGE) runs one stage script into its log.
