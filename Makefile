@@ -139,7 +139,7 @@ $(FLOW)/routed.odb: $(STAMPS)/route.sha
 eco: $(FLOW)/eco.odb
 
 $(STAMPS)/eco.sha: $(FLOW)/routed.odb FORCE
-	$(call hash,eco,$(FLOW)/routed.odb flow/extract.tcl flow/eco.tcl $(LATE))
+	$(call hash,eco,$(FLOW)/routed.odb flow/extract.tcl flow/eco.tcl flow/chains.tcl $(LATE))
 
 $(FLOW)/eco.odb: $(STAMPS)/eco.sha
 	$(call layout,extract)

@@ -188,8 +188,8 @@ proc serpentine {entries} {
 # The flip-flops are taken clock group by clock group, the groups from west
 # to east, and the sequence is cut into chains of equal length. A chain then
 # crosses from one gate's subtree to another only at a group boundary,
-# because such a hop meets the derated clock paths below two gates and needs
-# hold buffers where a hop inside a group needs none (run hold-01).
+# because such a hop meets the derated clock paths below two gates, where
+# hops inside a group rarely need a hold buffer (run hold-01).
 proc order_by_groups {members count} {
     set pairs [synchroniser_pairs $members]
     set seconds [dict values $pairs]
@@ -298,4 +298,45 @@ proc stitch_chains {block chains} {
         puts "SCAN chain $chain length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
         incr chain
     }
+}
+
+# A buffer or inverter without a load goes, until none is left. The nets
+# that fed them are returned, since their wires reach pins that are gone.
+proc remove_unloaded {block} {
+    set inputs {}
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+                continue
+            }
+            set loads 0
+            if {$output ne "NULL"} {
+                foreach iterm [$output getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+            if {$loads > 0} {
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            puts "SCAN [$inst getName] has no load and is removed"
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            if {$input ne "NULL"} {
+                dict set inputs [$input getName] $input
+            }
+            set found 1
+        }
+    }
+    return [dict values $inputs]
 }

@@ -13,6 +13,18 @@ set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 report_stage_timing extracted
 
 # ----------------------------------------------------------------------------
+# Cells without a load
+# ----------------------------------------------------------------------------
+
+# Stitching the chains again after placement leaves the buffers that fed
+# only scan inputs without a load. The repair of the placement stage takes
+# out most of them, and the rest go here, where removing a cell moves no
+# other. Removing it at the placement stage moved the later repairs as far
+# as a new seed does (run release-1.0).
+source [file join [file dirname [info script]] chains.tcl]
+set feeding_nets [remove_unloaded [ord::get_db_block]]
+
+# ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 
@@ -64,6 +76,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $feeding_nets {
+    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     set wire [$net getWire]

@@ -29,7 +29,7 @@ but the 5% derate on the unshared clock paths below the two gates costs
 14.7 ps. Chain 13 alternated between the flip-flops of two gates and took
 205 buffers alone.
 
-Memory inputs took 890 buffers. Their clock pins did not arrive late: each
+Memory inputs took 872.5 buffers (shared buffers count in parts). Their clock pins did not arrive late: each
 had a leaf buffer of its own at the registers' latency, up to 7 ps earlier
 than the launching registers' late arrival. The memories' typical views
 give a flat hold of 50 ps (72.5 ps at SS with the 1.45 check derate), while
