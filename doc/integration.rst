@@ -176,7 +176,7 @@ Every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output
 as loaded with 10 fF, and every minimum input and output delay is zero from
 the mean arrival. The block meets hold with those minimums, so a neighbour
 that launches no earlier than the mean arrival is safe. The worst input hold
-slack at FF is +10.0 ps, on ``afe_sample1[2]``.
+slack at FF is +9.8 ps, on ``afe_sample1[2]``.
 
 7 Resets
 ========

@@ -47,3 +47,5 @@ hold-01,2026-12-23,810dc05,signoff,0.0563,0.0,0.0051,,,,,trial C: B with chains 
 hold-01,2026-12-23,810dc05,final,0.0487,0.0,0.0121,,,,,trial D: C with a route hold margin of 15 ps; 1045 hold buffers; not adopted
 hold-01,2026-12-23,a6afe73,signoff,0.0574,0.0,0.0100,,,7725.8,,trial E: C with ECO hold repair on extracted wires and scan_en slew repair; 675 hold buffers; adopted
 signoff-05,2026-12-23,d22d3fe,signoff,0.0574,0.0,0.0100,0,0,5995.8,38549,clean make signoff with --record: SIGNOFF PASS (28 checks and record written); own scripts and view checks pass; 675 hold buffers; IR 2.44%; 15 min 60 s
+release-1.0,2026-12-23,1c3d5fa,signoff,0.0574,0.0,0.0100,0,0,5995.8,38549,first release run: SIGNOFF PASS and release bars pass; superseded after one inverter without a load was found
+release-1.0,2026-12-23,e5c7092,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,clean make signoff with --record then --release on the same build: SIGNOFF PASS both; own scripts and view checks pass; 675 hold buffers; IR 2.44%; 17 min 20 s plus the release run

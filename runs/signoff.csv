@@ -7,15 +7,15 @@ tdmr,bench_held_from_ns,3060.64
 tdmr,bench_held_to_ns,4471.84
 tdmr,bench_loop_latency_cycles,17
 tdmr,bench_throughput_gbps,1.7007
-tdmr,cell_area_um2,5995.79
+tdmr,cell_area_um2,5995.75
 tdmr,core_area_um2,14025.5
 tdmr,die_area_um2,14284.1
 tdmr,excepted_endpoints,6396
 tdmr,exceptions,7
-tdmr,hold_slack_ns,0.009997
+tdmr,hold_slack_ns,0.009816
 tdmr,max_delays_ns,3.528
 tdmr,period_ns,1.176
-tdmr,power_mw,43.2582
+tdmr,power_mw,43.2581
 tdmr,setup_slack_ns,0.057368
 tdmr,synth_cells,38549
 tdmr,timed_endpoints,23656

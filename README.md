@@ -17,13 +17,24 @@ macros.
 
 ![tdmr layout](runs/layout.png)
 
-**Status: signed off.** One `make signoff` with `--record` from a clean
-checkout of commit `d22d3fe` gave SIGNOFF PASS (28 checks passed, six not
-applicable to this flat block, the record written), and the project's own
-scan shift, reset, target and hand-off view checks all passed (run
-signoff-05, `runs/signoff-05.rst`). The figures below come from that run.
-Later commits change only documents, records and reporting scripts. The RTL
-is frozen at commit `cb97d33` (2026-12-23).
+**Status: signed off and released as 1.0.** The release run built commit
+`e5c7092` from a clean checkout into an empty build folder: `make signoff`
+with `--record` gave SIGNOFF PASS (28 checks passed, six not applicable to
+this flat block, the record written), the project's own scan shift, reset,
+target and hand-off view checks all passed, and `signoff run --release` on
+the same build gave SIGNOFF PASS with 29 checks (run release-1.0,
+`runs/release-1.0.rst`). The figures below come from that run. Later
+commits change only records and documents. The RTL is frozen at commit
+`cb97d33` (2026-12-23).
+
+## Release 1.0
+
+Release 1.0 is commit `e5c7092`, built and checked by run release-1.0,
+which gives the SHA-256 of each hand-off view. `doc/integration.rst` gives
+what the chip needs to place, connect, time and test the block. Memory
+timing and power rest on typical-only views, so the slack at memory pins,
+the power and the IR drop are estimates. What stays open is listed under
+"Closed and open" below.
 
 ## Targets and measured results
 
@@ -32,20 +43,20 @@ layout are given below.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Channel clock, SS 0.63 V 100 C, 5% OCV | 850 MHz, setup slack >= 0 | +57.4 ps | signoff-05 |
-| Hold, SS and FF, both modes | slack >= 0 | +10.0 ps (FF) | signoff-05 |
-| Fabric clock | 400 MHz, setup slack >= 0 | +752 ps at SS | signoff-05 |
-| Scan shift mode | 100 MHz | +4.70 ns clock setup, +831 ps on the bounded reset paths, at SS | signoff-05 |
-| Throughput | 1.7 Gb/s | 1.7007 Gb/s | signoff-05, bench `workload` |
-| Loop latency | at most 18 cycles | 17 cycles | signoff-05, bench `latency` |
-| Held standard-cell power (TT) | at most 15% of full load | 5.16% (9.27% at SS) | signoff-05 targets |
-| SLVT share | at most 32% of cells | 0% (LVT, 35 RVT cells) | signoff-05 targets |
-| Static IR drop | 3% per rail | 2.44% (estimate) | signoff-05 |
-| Utilization at the floorplan | 53% | 53.12% | signoff-05 targets |
-| Outline | 1.25:1, long side east-west, die area at most 14,315 um2 | 133.596 x 106.920 um, 14,284 um2 | signoff-05 |
-| Layers | signals M1 to M7, M8/M9 empty | nothing on M8 or M9 | signoff-05 |
-| Scan | 16 chains, clock gating | 14 clk_ch + 2 clk_fab chains, all 16 shifted | signoff-05 |
-| Size | planned from synthesis at 12 self taps | 38,549 after synthesis, 41,972 after layout | signoff-05 |
+| Channel clock, SS 0.63 V 100 C, 5% OCV | 850 MHz, setup slack >= 0 | +57.4 ps | release-1.0 |
+| Hold, SS and FF, both modes | slack >= 0 | +9.8 ps (FF) | release-1.0 |
+| Fabric clock | 400 MHz, setup slack >= 0 | +752 ps at SS | release-1.0 |
+| Scan shift mode | 100 MHz | +4.70 ns clock setup, +831 ps on the bounded reset paths, at SS | release-1.0 |
+| Throughput | 1.7 Gb/s | 1.7007 Gb/s | release-1.0, bench `workload` |
+| Loop latency | at most 18 cycles | 17 cycles | release-1.0, bench `latency` |
+| Held standard-cell power (TT) | at most 15% of full load | 5.16% (9.27% at SS) | release-1.0 targets |
+| SLVT share | at most 32% of cells | 0% (LVT, 35 RVT cells) | release-1.0 targets |
+| Static IR drop | 3% per rail | 2.44% (estimate) | release-1.0 |
+| Utilization at the floorplan | 53% | 53.12% | release-1.0 targets |
+| Outline | 1.25:1, long side east-west, die area at most 14,315 um2 | 133.596 x 106.920 um, 14,284 um2 | release-1.0 |
+| Layers | signals M1 to M7, M8/M9 empty | nothing on M8 or M9 | release-1.0 |
+| Scan | 16 chains, clock gating | 14 clk_ch + 2 clk_fab chains, all 16 shifted | release-1.0 |
+| Size | planned from synthesis at 12 self taps | 38,549 after synthesis, 41,971 after layout | release-1.0 |
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The IR drop is the block's own, fed where the chip's assumed M8
@@ -81,7 +92,7 @@ Open or weak, none of which fails a check:
   memory gained nothing, and a guide region acts as a fence (run
   floorplan-01).
 - The worst setup path, +57.4 ps, runs through ten one-size full adders in
-  a branch metric (run signoff-05); a parallel-prefix mapping in synthesis
+  a branch metric (runs signoff-05 and release-1.0); a parallel-prefix mapping in synthesis
   is the next step and has not been tried.
 - 162 hold buffers stay on the zone memory's write data, most of it fed
   straight from `ahb_hwdata` with a minimum input delay of zero, and the
