@@ -570,8 +570,11 @@ timed as a channel path (see ``constraints/``).
 ===========
 
 The outline is a rectangle with an aspect ratio of 1.25:1, long side
-east-west, at 53% utilization at the floorplan, sized from the area of the
-synthesized and scan-inserted netlist. The memories and pins are placed by
+east-west, sized at 53% utilization at the floorplan from the area of the
+synthesized and scan-inserted netlist of release 1.0: a die of 133.596 x
+106.920 um. The outline is fixed in the flow settings from then on, so that
+a later netlist moves the utilization, which the floorplan check holds to
+53 +/- 1%, and not the die. The memories and pins are placed by
 script from the data flow. The standard cells are placed by the
 timing-driven placer with no fence or guide.
 

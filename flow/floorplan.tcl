@@ -52,25 +52,22 @@ read_constraints
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized from the scan netlist with its macros at the floorplan
-# utilization, long side east-west. A narrow margin keeps the rails off the
-# die edge, so that the M7 straps alone carry the supply pins.
+# The core is fixed by the settings, long side east-west. A narrow margin
+# keeps the rails off the die edge, so that the M7 straps alone carry the
+# supply pins. Its height is a whole number of eight rows (2.16 um), a
+# multiple of the M4 pitch too, so that memories flush with the south and
+# the north edge meet the same M4 tracks. The utilization of the netlist
+# that is placed in it is printed here and checked after placement.
+set row_group [expr {8 * $row_height}]
+if {abs($core_height / $row_group - round($core_height / $row_group)) > 1e-6
+    || abs($core_width / (2 * $site_width) - round($core_width / (2 * $site_width))) > 1e-6} {
+    error "core $core_width x $core_height um is not a whole number of row groups and site pairs"
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
 }
-set core_area   [expr {$cell_area / $utilization}]
-
-# The core height is a whole number of eight rows (2.16 um), a multiple of
-# the M4 pitch too, so that memories flush with the south and the north
-# edge meet the same M4 tracks. Width and height share the rounding, which
-# keeps both the utilization and the aspect ratio near their targets.
-set exact_height [expr {sqrt($core_area / $aspect_ratio)}]
-set row_group    [expr {8 * $row_height}]
-set core_height  [expr {max(1, round($exact_height / $row_group)) * $row_group}]
-set core_width   [expr {sqrt($core_area * $aspect_ratio * $core_height / $exact_height)}]
-set core_width   [expr {ceil($core_width / (2 * $site_width)) * 2 * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 puts [format "FLOORPLAN cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \

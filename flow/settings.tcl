@@ -58,8 +58,13 @@ set dont_use_cells {
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set utilization       0.53
-set aspect_ratio      1.25
+# The outline is fixed. Its core is the one that 53% utilization gave for
+# the frozen scan-inserted netlist of release 1.0 at 1.25:1, 49 groups of
+# eight rows high: 132.516 x 105.840 um, a die of 133.596 x 106.920 um with
+# the margins below. A later netlist moves the utilization, which the
+# floorplan check holds to 53 +/- 1%, and not the die.
+set core_width        132.516
+set core_height       105.840
 set core_margin_x     0.540
 set core_margin_y     0.540
 set min_channel       14.0

@@ -87,10 +87,10 @@ def is_tap(master):
 # ----------------------------------------------------------------------------
 
 def check_settings(values):
-    verdict("settings utilization", abs(float(values["utilization"]) - UTILIZATION) < 1e-9,
-            f"{values['utilization']} (target {UTILIZATION})")
-    verdict("settings aspect", abs(float(values["aspect_ratio"]) - ASPECT_RATIO) < 1e-9,
-            f"{values['aspect_ratio']} (target {ASPECT_RATIO})")
+    width = float(values["core_width"]) + 2 * float(values["core_margin_x"])
+    height = float(values["core_height"]) + 2 * float(values["core_margin_y"])
+    verdict("settings outline", width > height and abs(width / height - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
+            f"die {width:.3f} x {height:.3f} um, {width / height:.4f}:1 (target {ASPECT_RATIO})")
     verdict("settings channel", float(values["min_channel"]) >= MIN_CHANNEL,
             f"{values['min_channel']} um (at least {MIN_CHANNEL})")
     verdict("settings halo", float(values["macro_halo"]) > 0, f"{values['macro_halo']} um")
