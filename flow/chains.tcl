@@ -65,16 +65,48 @@ proc location {inst} {
     return [list $x $y]
 }
 
+# Whether a net reaches scan inputs alone, through buffers and inverters.
+# The repair of global placement may put such a cell between a stage and
+# the scan input behind it (seen in run margin-01).
+proc feeds_scan_only {net depth} {
+    if {$depth > 8 || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![feeds_scan_only $output [expr {$depth + 1}]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # The flip-flop that a synchroniser's first stage feeds, through buffers and
-# inverters alone. A scan input that the first chains connected is no load.
+# inverters alone. A scan input that the first chains connected is no load,
+# nor a buffer or inverter that feeds scan inputs alone.
 proc second_stage_of {inst} {
     set net [[$inst findITerm QN] getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
         set loads {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
-                lappend loads $iterm
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+                continue
             }
+            set load_inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)x} [[$load_inst getMaster] getName]]} {
+                set output [[$load_inst findITerm Y] getNet]
+                if {$output ne "NULL" && [feeds_scan_only $output 0]} {
+                    continue
+                }
+            }
+            lappend loads $iterm
         }
         if {[llength $loads] != 1} {
             return ""
@@ -329,7 +361,11 @@ proc remove_unloaded {block} {
             set input [[$inst findITerm A] getNet]
             puts "SCAN [$inst getName] has no load and is removed"
             odb::dbInst_destroy $inst
+            # A buffer that fed only buffers removed in an earlier pass has
+            # its output net recorded as their input: that net goes now, and
+            # the net that feeds this buffer takes its place in the list.
             if {$output ne "NULL"} {
+                dict unset inputs [$output getName]
                 odb::dbNet_destroy $output
             }
             if {$input ne "NULL"} {
