@@ -22,6 +22,13 @@ foreach library $liberty_files {
 set_dont_use $dont_use_cells
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
+# A share of the period below 1 (SYNTH_AIM of tools.mk) builds every path
+# for that much of the clock and leaves the rest to the layout; 1 leaves
+# the estimate of the layout as it is.
+if {[info exists ::env(SYNTH_AIM)] && $::env(SYNTH_AIM) != 1} {
+    set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
+
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------

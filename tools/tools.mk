@@ -6,8 +6,13 @@ SYNTH_THREADS := 4
 PNR_THREADS   := 8
 EQUIV_THREADS := 4
 
+# Share of the clock period that synthesis aims at: 1, the whole period,
+# builds the signed-off netlist of release 1.0; run margin-01 laid out 0.96
+# and 0.92 as trials.
+SYNTH_AIM ?= 1
+
 # Synthesis: OUT_DIR SDC RTL...
-SYNTH = SIGNOFF_ROLE=slow gatesyn tools/synth.tcl $(SYNTH_THREADS)
+SYNTH = SIGNOFF_ROLE=slow SYNTH_AIM=$(SYNTH_AIM) gatesyn tools/synth.tcl $(SYNTH_THREADS)
 
 # Cell count and estimated slack from a synthesis log
 SYNTH_SUMMARY = grep -h 'FLOW-040' $(1)
