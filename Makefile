@@ -60,8 +60,13 @@ FORCE:
 
 synth: $(FLOW)/synth/tdmr.v
 
+# The aim of synthesis is a make variable, so its value goes into a file of
+# its own that the stamp hashes with the sources.
 $(STAMPS)/synth.sha: FORCE | build
-	$(call hash,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/settings.tcl)
+	@mkdir -p $(STAMPS); echo "SYNTH_AIM $(SYNTH_AIM)" > $(STAMPS)/synth.options.new.$$$$; \
+	  cmp -s $(STAMPS)/synth.options.new.$$$$ $(STAMPS)/synth.options && rm -f $(STAMPS)/synth.options.new.$$$$ \
+	  || mv $(STAMPS)/synth.options.new.$$$$ $(STAMPS)/synth.options
+	$(call hash,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/settings.tcl $(STAMPS)/synth.options)
 
 $(FLOW)/synth/tdmr.v: $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW)/synth
