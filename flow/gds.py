@@ -64,10 +64,15 @@ if unexpected:
 # ----------------------------------------------------------------------------
 
 # Only the design's own tree is written, without the unused cells of the
-# libraries.
+# libraries. The library and cell records carry no write time, so that the
+# same DEF gives the same file, byte for byte, and the stages after it run
+# again only when the layout changes.
 result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(top.name).copy_tree(top)
-result.write(gds_file)
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(gds_file, save_options)
 
 print(f"GDS {gds_file}: {result.cells()} cells under {top.name}, empty {', '.join(sorted(empty))}")
