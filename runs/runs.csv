@@ -49,3 +49,8 @@ hold-01,2026-12-23,a6afe73,signoff,0.0574,0.0,0.0100,,,7725.8,,trial E: C with E
 signoff-05,2026-12-23,d22d3fe,signoff,0.0574,0.0,0.0100,0,0,5995.8,38549,clean make signoff with --record: SIGNOFF PASS (28 checks and record written); own scripts and view checks pass; 675 hold buffers; IR 2.44%; 15 min 60 s
 release-1.0,2026-12-23,1c3d5fa,signoff,0.0574,0.0,0.0100,0,0,5995.8,38549,first release run: SIGNOFF PASS and release bars pass; superseded after one inverter without a load was found
 release-1.0,2026-12-23,e5c7092,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,clean make signoff with --record then --release on the same build: SIGNOFF PASS both; own scripts and view checks pass; 675 hold buffers; IR 2.44%; 17 min 20 s plus the release run
+margin-01,2026-12-23,f3009e8,final,0.0500,0.0,0.0121,,0,,38554,control: release netlist at the fixed outline; flow timing; same final DEF as release-1.0
+margin-01,2026-12-23,f3009e8-dirty,final,0.0960,0.0,0.0121,,0,,40505,trial A: synthesis aim 0.92; utilization 54.50% fails the 53 +/- 1% target; 1772 hold buffers; not adopted
+margin-01,2026-12-23,f3009e8-dirty,final,0.0826,0.0,0.0121,,0,,39667,trial C: path margin 94 ps on branch-metric and equalizer registers; utilization 54.22% fails the target; not adopted
+margin-01,2026-12-23,f3009e8-dirty,final,0.0471,0.0,0.0121,,0,,39269,trial D: path margin 45 ps on the same registers; timing-loop path worst; no gain; not adopted
+margin-01,2026-12-23,17f3555,signoff,0.0858,0.0,0.0103,0,0,6096.9,39849,trial E: SYNTH_AIM=0.96; utilization 53.92%; every check but record passes (figures moved); 870 hold buffers; not taken into release 1.0

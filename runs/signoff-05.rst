@@ -119,7 +119,9 @@ step to gain margin is to map the metric's final adder as a parallel-prefix
 adder, or the square's reduction without the one-size full adder, in
 synthesis, as the reference documents on parallel-prefix and carry-select
 adders describe. A pipeline stage in the branch metrics would add a cycle
-to the loop latency, which is 17 of the 18 allowed.
+to the loop latency, which is 17 of the 18 allowed. Run margin-01 later
+gave these paths more time in synthesis, which is how synthesis is asked
+for faster adders, and records what that gains and costs.
 
 4 Worst hold endpoints
 ======================

@@ -23,9 +23,17 @@ with `--record` gave SIGNOFF PASS (28 checks passed, six not applicable to
 this flat block, the record written), the project's own scan shift, reset,
 target and hand-off view checks all passed, and `signoff run --release` on
 the same build gave SIGNOFF PASS with 29 checks (run release-1.0,
-`runs/release-1.0.rst`). The figures below come from that run. Later
-commits change only records and documents. The RTL is frozen at commit
-`cb97d33` (2026-12-23).
+`runs/release-1.0.rst`). The figures below come from that run. The RTL is
+frozen at commit `cb97d33` (2026-12-23).
+
+Since the release the outline is fixed in the flow settings, two faults
+that trial netlists met in the layout scripts are mended, the synthesis aim
+is a make variable, and the GDS carries no write times. A clean `make
+signoff` of commit `84d578f` rebuilt the same netlist, final DEF and views
+as release 1.0, the GDS differing only in the write times that it no longer
+holds, and gave SIGNOFF PASS with the `record` check equal to the release
+figures (run signoff-06). Run margin-01 records the synthesis trials for
+setup margin that led to these changes.
 
 ## Release 1.0
 
@@ -79,7 +87,8 @@ floorplan-01).
 Closed: the specification and review table, the reference model, the
 full-size RTL, the testbench with its eleven runs, constraints by mode, the
 flow from synthesis to GDS and hand-off views with their checks, the
-sign-off run and the project's own checks.
+sign-off run and the project's own checks. The outline is fixed in the flow
+settings, so that a later netlist moves the utilization and not the die.
 
 Open or weak, none of which fails a check:
 
@@ -92,8 +101,15 @@ Open or weak, none of which fails a check:
   memory gained nothing, and a guide region acts as a fence (run
   floorplan-01).
 - The worst setup path, +57.4 ps, runs through ten one-size full adders in
-  a branch metric (runs signoff-05 and release-1.0); a parallel-prefix mapping in synthesis
-  is the next step and has not been tried.
+  a branch metric (runs signoff-05 and release-1.0). Synthesis picks faster
+  adders only for paths that it gives more time. Run margin-01 tried five
+  ways at the fixed outline: a margin on the branch metrics and equalizers
+  alone gains nothing after the clock tree, since paths of other units lie
+  within a few picoseconds; an aim of 92% of the period on every path puts
+  the utilization outside its target; an aim of 96% (`SYNTH_AIM=0.96`)
+  stays inside it and passes every sign-off check but the record, at
+  +85.8 ps, with 870 hold buffers instead of 675. It is not in release 1.0
+  and is the first step of a later release.
 - 162 hold buffers stay on the zone memory's write data, most of it fed
   straight from `ahb_hwdata` with a minimum input delay of zero, and the
   delay memories' data keep about one buffer a bit (run hold-01).
