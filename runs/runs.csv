@@ -54,3 +54,4 @@ margin-01,2026-12-23,f3009e8-dirty,final,0.0960,0.0,0.0121,,0,,40505,trial A: sy
 margin-01,2026-12-23,f3009e8-dirty,final,0.0826,0.0,0.0121,,0,,39667,trial C: path margin 94 ps on branch-metric and equalizer registers; utilization 54.22% fails the target; not adopted
 margin-01,2026-12-23,f3009e8-dirty,final,0.0471,0.0,0.0121,,0,,39269,trial D: path margin 45 ps on the same registers; timing-loop path worst; no gain; not adopted
 margin-01,2026-12-23,17f3555,signoff,0.0858,0.0,0.0103,0,0,6096.9,39849,trial E: SYNTH_AIM=0.96; utilization 53.92%; every check but record passes (figures moved); 870 hold buffers; not taken into release 1.0
+signoff-06,2026-12-23,84d578f,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,clean make signoff after the flow changes: SIGNOFF PASS (28 checks; lock passed in the working checkout); same netlist DEF and views as release-1.0 but the GDS write times; DRC seeds 1 to 8 pass; 18 min 1 s

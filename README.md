@@ -95,7 +95,10 @@ Open or weak, none of which fails a check:
 - The `rtl` check rests 914 of 17,721 compare points, all in the branch
   metric registers, on random cycles rather than a proof.
 - DRC is sampled by the sign-off command on 36 of 154 windows, and the
-  memories are black boxes in DRC and LVS.
+  memories are black boxes in DRC and LVS. Eight more draws of windows
+  (seeds 1 to 8) passed on the release layout (run signoff-06); the
+  command does not print which windows they took, so the whole die is not
+  known to be covered.
 - The logic is not fenced or guided into regions: a west fence cost 21%
   wire length for no slack (run place-02), net weights and a moved zone
   memory gained nothing, and a guide region acts as a fence (run
