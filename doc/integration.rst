@@ -25,7 +25,10 @@ section names another run.
 
 ``make handoff`` writes the views of the following table to
 ``build/handoff/``, from the routed database. ``runs/release-1.0.rst`` gives
-the SHA-256 of each view of the release.
+the SHA-256 of each view of the release. Since commit 84d578f the GDS is
+written without write times, so a build of a later commit gives a GDS with
+another SHA-256 (``2b72f5e2...``) and the same layout; the other views are
+byte for byte those of the release (run signoff-06).
 
 =========== ================== ==================================================
 View        File               Contents
