@@ -41,7 +41,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $sdc
+# The mode files of a speed grade source the shared constraints one folder
+# up, so that folder may be read too.
+set constraint_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+read_sdc -read_dir /opt/signoff -read_dir $constraint_dir $sdc
 
 # ----------------------------------------------------------------------------
 # Synthesis
