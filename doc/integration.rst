@@ -55,12 +55,8 @@ The models are to be used as follows:
 * The models' delay arcs carry no derate and their check arcs do. The chip
   must apply its 5% cell-delay derate to the block's arcs as to its own, and
   must not derate the block's checks again.
-* ``rst_ch_n`` and ``rst_fab_n`` are asynchronous. Their arcs in the models
-  contain the clock latency, while the block bounds them with a maximum
-  delay of one channel cycle from the pin that ignores the latency, so their
-  arcs read 92 to 160 ps optimistic and must not be used. The chip must
-  deliver each reset to its pin within its own budget for asynchronous
-  resets and time it as a false path to the block.
+* ``rst_ch_n`` and ``rst_fab_n`` carry no timing check in the models. The
+  chip times both as false paths to the block (section 7).
 * ``ahb_htrans[0]`` is not used by the block and has no arc.
 
 The platform supplies no layout for its memory macros, so they appear in the
@@ -185,8 +181,9 @@ slack at FF is +9.8 ps, on ``afe_sample1[2]``.
 ========
 
 Both resets are active low and asynchronous at the port. Each is synchronised
-in its own domain and then acts as a synchronous reset, so its clock must run
-while it is low. The minimum low times are given in the following table.
+by two flip-flops of its own clock and then acts as a synchronous reset, so
+its clock must run while it is low. The minimum low times are given in the
+following table.
 
 ============= =========== ================ =======================================================
 Reset         Clock       Minimum low time After the reset
@@ -206,6 +203,13 @@ While the fabric reset acts, every AHB transfer receives the two-cycle ERROR
 response. After ``rst_ch_n`` rises, the third rising edge of ``clk_ch`` is
 the first that can consume a sample, and the channel runs with zero
 coefficients until software writes a zone command.
+
+The timing models carry no check on either reset pin. Each pin reaches only
+the first flip-flop of its synchroniser, so the chip times the pin as a false
+path to the block. The block bounds its own wire from the pin to that
+flip-flop to one channel period. Beyond the minimum low time with the clock
+running, the chip needs no glitch filter on a reset and no timing of its
+release.
 
 8 Formatter hold and zone switch
 ================================

@@ -8,6 +8,7 @@ import filecmp
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 
@@ -19,6 +20,7 @@ FORBIDDEN_LAYERS = {"V7", "M8", "V8", "M9", "V9", "Pad"}
 SUPPLY_LAYER = "M7"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 EDGE_SLACK = 0.0005
+RESETS = ("rst_ch_n", "rst_fab_n")
 
 # The model and the flat block are timed with the same budgets, the same
 # derates and no driving cell. Their port slacks then differ only by the
@@ -29,8 +31,8 @@ TOLERANCE = 2.0
 
 CORNERS = (("SS", "slow", "tdmr_ss.lib"), ("FF", "fast", "tdmr_ff.lib"))
 
-# Port groups of the timing comparison, by name prefix; the clocks, the
-# resets and scan_en have no budget.
+# Port groups of the timing comparison, by name prefix. The clocks and
+# scan_en have no budget, and the models carry no check on the resets.
 GROUPS = (("afe_", "AFE"), ("fmt_hold", "fmt_hold"), ("sd_", "sd_"), ("ahb_", "AHB"),
           ("scan_in", "scan_in"), ("scan_out", "scan_out"))
 
@@ -241,7 +243,38 @@ def check_lef(args, ports, table):
     used = sorted(macro["layers"] & FORBIDDEN_LAYERS)
     results.append(("empty layers", not used,
                     f"shapes on {', '.join(used)}" if used else f"nothing on {', '.join(sorted(FORBIDDEN_LAYERS))}"))
+
+    if args.reference_lef:
+        try:
+            results.append(compare_lef(macro, read_lef(args.reference_lef), args.reference_lef))
+        except Unchecked as error:
+            results.append(("reference", False, f"could not run: {error}"))
     return results
+
+
+def pin_outline(pin):
+    """Direction and shapes of a pin, the shapes rounded and sorted."""
+    shapes = sorted((shape[0], *(round(value, 4) for value in shape[1:])) for shape in pin["shapes"])
+    return pin["direction"], shapes
+
+
+def compare_lef(macro, reference, path):
+    """Every pin and the outline of the abstract against another grade's."""
+    problems = []
+    if macro["size"] != reference["size"]:
+        problems.append("SIZE {:g} x {:g} um, not {:g} x {:g} um".format(*macro["size"], *reference["size"]))
+    problems += [f"{name} is not in the reference" for name in sorted(set(macro["pins"]) - set(reference["pins"]))]
+    problems += [f"{name} is missing" for name in sorted(set(reference["pins"]) - set(macro["pins"]))]
+    for name in sorted(set(macro["pins"]) & set(reference["pins"])):
+        (direction, shapes), (expected_direction, expected_shapes) = (pin_outline(macro["pins"][name]),
+                                                                     pin_outline(reference["pins"][name]))
+        if direction != expected_direction:
+            problems.append(f"{name} is {direction}, not {expected_direction}")
+        elif shapes != expected_shapes:
+            where = ", ".join("{} {:g} {:g} {:g} {:g}".format(*shape) for shape in shapes[:2])
+            problems.append(f"{name} has {where or 'no shape'}, not as in the reference")
+    return ("reference", not problems,
+            summary(problems, f"{len(macro['pins'])} pins and the outline as in {shown(path)}"))
 
 
 # ----------------------------------------------------------------------------
@@ -308,8 +341,7 @@ def read_liberty(path):
     return top.find("library")[0]
 
 
-def check_liberty_ports(path, ports):
-    library = read_liberty(path)
+def check_liberty_ports(library, path, ports):
     cells = library.find("cell", "tdmr")
     if len(cells) != 1:
         return [(os.path.basename(path), False, "no cell tdmr")]
@@ -348,6 +380,41 @@ def check_liberty_ports(path, ports):
              summary(problems, f"{count} port bits, clk_ch and clk_fab clocks"))]
 
 
+def arcs_of(group):
+    """Every timing group below a group."""
+    found = []
+    for inner in group.groups:
+        found += [inner] if inner.kind == "timing" else arcs_of(inner)
+    return found
+
+
+def check_liberty_resets(library, path):
+    """The reset pins are inputs without a timing group, and no arc of
+    another pin is related to them."""
+    cells = library.find("cell", "tdmr")
+    if len(cells) != 1:
+        return [(f"{os.path.basename(path)} resets", False, "no cell tdmr")]
+    problems = []
+    for name in RESETS:
+        pins = cells[0].find("pin", name)
+        if len(pins) != 1 or pins[0].attributes.get("direction") != "input":
+            problems.append(f"{name} missing or not an input")
+        elif pins[0].find("timing"):
+            arcs = pins[0].find("timing")
+            kinds = sorted({arc.attributes.get("timing_type", "combinational") for arc in arcs})
+            plural = "s" if len(arcs) > 1 else ""
+            problems.append(f"{name} has {len(arcs)} timing group{plural} ({', '.join(kinds)})")
+    for group in cells[0].groups:
+        if group.kind in ("pin", "bus") and group.name not in RESETS:
+            related = [arc for arc in arcs_of(group)
+                       if set(arc.attributes.get("related_pin", "").split()) & set(RESETS)]
+            if related:
+                plural = "s" if len(related) > 1 else ""
+                problems.append(f"{group.name} has {len(related)} arc{plural} related to a reset")
+    return [(f"{os.path.basename(path)} resets", not problems,
+             summary(problems, "rst_ch_n and rst_fab_n inputs without a timing group"))]
+
+
 # ----------------------------------------------------------------------------
 # Timer sessions
 # ----------------------------------------------------------------------------
@@ -373,13 +440,23 @@ def session(args, name, corner, **views):
 def func_constraints(args):
     """The functional mode without the ports' driving cell, as the models
     were written."""
+    shared = os.path.join(ROOT, "constraints")
+    place = os.path.relpath(os.path.realpath(args.constraints), os.path.realpath(shared))
+    if place == os.pardir or place.startswith(os.pardir + os.sep):
+        raise Unchecked(f"{shown(args.constraints)} is not inside {shown(shared)}")
+
+    # The copies keep the layout of the constraints folder, because the mode
+    # file of a grade sources tdmr.tcl from one folder up.
     folder = os.path.join(args.work, "constraints")
-    os.makedirs(folder, exist_ok=True)
-    for name in ("func.sdc", "tdmr.tcl"):
-        lines = read(os.path.join(ROOT, "constraints", name)).splitlines(keepends=True)
-        with open(os.path.join(folder, name), "w") as handle:
+    shutil.rmtree(folder, ignore_errors=True)
+    mode = os.path.normpath(os.path.join(folder, place, "func.sdc"))
+    for source, copy in ((os.path.join(args.constraints, "func.sdc"), mode),
+                         (os.path.join(shared, "tdmr.tcl"), os.path.join(folder, "tdmr.tcl"))):
+        lines = read(source).splitlines(keepends=True)
+        os.makedirs(os.path.dirname(copy), exist_ok=True)
+        with open(copy, "w") as handle:
             handle.writelines(line for line in lines if "set_driving_cell" not in line)
-    return os.path.join(folder, "func.sdc")
+    return mode
 
 
 def wrapper(args, ports):
@@ -488,7 +565,10 @@ def check_liberty(args, ports):
     top = wrapper(args, ports)
     for corner, role, library in CORNERS:
         try:
-            results += check_liberty_ports(os.path.join(args.handoff, library), ports)
+            path = os.path.join(args.handoff, library)
+            model = read_liberty(path)
+            results += check_liberty_ports(model, path, ports)
+            results += check_liberty_resets(model, path)
             timing, table = compare_timing(args, ports, corner, role, library, sdc, top)
         except Unchecked as error:
             results.append((f"{corner} timing", False, f"could not run: {error}"))
@@ -669,9 +749,15 @@ def main():
     parser.add_argument("--handoff", default=os.path.join(ROOT, "build", "handoff"))
     parser.add_argument("--final", default=os.path.join(ROOT, "build", "final"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "views_check"))
+    parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"),
+                        help="folder of the grade's func.sdc and shift.sdc")
+    parser.add_argument("--reference-lef", help="abstract whose pins and outline the hand-off LEF must equal")
     parser.add_argument("--only", choices=CHECKS, action="append", help="run only this check (repeatable)")
     args = parser.parse_args()
-    args.handoff, args.final, args.work = (os.path.abspath(path) for path in (args.handoff, args.final, args.work))
+    args.handoff, args.final, args.work, args.constraints = (
+        os.path.abspath(path) for path in (args.handoff, args.final, args.work, args.constraints))
+    if args.reference_lef:
+        args.reference_lef = os.path.abspath(args.reference_lef)
     os.makedirs(args.work, exist_ok=True)
 
     failed = []

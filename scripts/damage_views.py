@@ -30,6 +30,17 @@ def group_span(text, head):
     raise ValueError(f"{head} is not closed")
 
 
+def move_pin(text):
+    """fmt_hold moved 0.48 um east, still on its edge and layer."""
+    start = text.index("PIN fmt_hold")
+    end = text.index("END fmt_hold", start)
+    moved = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)",
+                   lambda match: "RECT  {:.3f} {} {:.3f} {}".format(float(match[1]) + 0.48, match[2],
+                                                                   float(match[3]) + 0.48, match[4]),
+                   text[start:end])
+    return text[:start] + moved + text[end:]
+
+
 def pin_to_m6(text):
     start = text.index("PIN afe_phase0[0]")
     end = text.index("END afe_phase0[0]", start)
@@ -45,17 +56,32 @@ def remove_port(text):
     return text[:start] + text[end:]
 
 
-def slow_arc(text):
-    """The late clock-to-output arc of ahb_hresp, 100 ps slower."""
-    start, end = group_span(text, 'pin("ahb_hresp")')
-    block = text[start:end]
+def arc_span(block, wanted):
+    """Start and end of the first timing group in a pin that wanted accepts."""
     position = 0
     while True:
         low, high = group_span(block[position:], "timing()")
         low, high = low + position, high + position
-        if "sdf_cond" not in block[low:high]:
-            break
+        if wanted(block[low:high]):
+            return low, high
         position = high
+
+
+def reset_arc(text):
+    """The setup arc of fmt_hold to clk_ch copied onto rst_ch_n."""
+    start, end = group_span(text, 'pin("fmt_hold")')
+    low, high = arc_span(text[start:end], lambda arc: "setup_rising" in arc)
+    arc = text[start + low:start + high]
+    start, end = group_span(text, 'pin("rst_ch_n")')
+    closing = text.rindex("\n", start, end - 1) + 1
+    return text[:closing] + "      " + arc + "\n" + text[closing:]
+
+
+def slow_arc(text):
+    """The late clock-to-output arc of ahb_hresp, 100 ps slower."""
+    start, end = group_span(text, 'pin("ahb_hresp")')
+    block = text[start:end]
+    low, high = arc_span(block, lambda arc: "sdf_cond" not in arc)
     arc = re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()(.*?)(\);)",
                  lambda match: match[1] + re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number[0]) + 100:g}",
                                                  match[2]) + match[3],
@@ -86,7 +112,11 @@ def misspell_port(text):
 CASES = (
     ("lef_layer", "lef", "tdmr.lef", pin_to_m6, "afe_phase0[0] moved from M4 to M6", r"lef signal pins: FAIL"),
     ("lef_size", "lef", "tdmr.lef", shrink_size, "SIZE 0.54 um narrower", r"lef outline: FAIL"),
+    ("lef_reference", "lef", "tdmr.lef", move_pin, "fmt_hold 0.48 um east of the reference",
+     r"lef reference: FAIL"),
     ("liberty_port", "liberty", "tdmr_ss.lib", remove_port, "pin fmt_hold removed", r"liberty tdmr_ss.lib ports: FAIL"),
+    ("liberty_reset", "liberty", "tdmr_ss.lib", reset_arc, "setup arc to clk_ch put on rst_ch_n",
+     r"liberty tdmr_ss.lib resets: FAIL"),
     ("liberty_arc", "liberty", "tdmr_ss.lib", slow_arc, "late clk_fab to ahb_hresp arc +100 ps",
      r"liberty SS AHB outputs: FAIL"),
     ("netlist_scan", "netlist", "tdmr.v", cut_scan, "SI of the 1000th scan flip-flop open", r"netlist scan chains: FAIL"),
@@ -103,9 +133,20 @@ def main():
     parser = argparse.ArgumentParser(description="Show that each view check fails on a damaged copy of its view.")
     parser.add_argument("--timer", required=True, help="command that runs a timer script")
     parser.add_argument("--handoff", default=os.path.join(ROOT, "build", "handoff"))
+    parser.add_argument("--final", default=os.path.join(ROOT, "build", "final"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "views_check", "damaged"))
+    parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"),
+                        help="folder of the grade's func.sdc and shift.sdc")
+    parser.add_argument("--reference-lef", help="abstract whose pins and outline the hand-off LEF must equal")
     args = parser.parse_args()
     handoff = os.path.realpath(args.handoff)
+
+    # Without a reference the undamaged abstract serves, so that moving a
+    # pin can still be caught.
+    reference = os.path.abspath(args.reference_lef or os.path.join(handoff, "tdmr.lef"))
+    if not os.path.isfile(reference):
+        print(f"DAMAGE FAIL: the reference abstract {reference} does not exist")
+        return 1
 
     caught = 0
     print(f"{'case':13} {'view':14} {'damage':40} result")
@@ -128,7 +169,9 @@ def main():
             handle.write(damaged)
 
         run = subprocess.run([sys.executable, CHECK, "--timer", args.timer, "--only", check,
-                              "--handoff", os.path.join(folder, "handoff"), "--work", os.path.join(folder, "check")],
+                              "--handoff", os.path.join(folder, "handoff"), "--work", os.path.join(folder, "check"),
+                              "--final", os.path.abspath(args.final),
+                              "--constraints", os.path.abspath(args.constraints), "--reference-lef", reference],
                              capture_output=True, text=True)
         with open(os.path.join(folder, "check.log"), "w") as handle:
             handle.write(run.stdout + run.stderr)
