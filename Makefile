@@ -2,26 +2,47 @@
 # Makefile : synthesis and layout stages of tdmr
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# GRADE is empty for the 850 MHz block and 1ghz for the 1.0 GHz grade. Each
+# grade has its own mode constraints, sign-off configuration and build
+# folder; both share the RTL, the layout scripts and the outline.
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD          := build
+NAME           := tdmr
+CONSTRAINT_DIR := constraints
+else ifeq ($(GRADE),1ghz)
+BUILD          := build/1ghz
+NAME           := tdmr_1ghz
+CONSTRAINT_DIR := constraints/1ghz
+else
+$(error GRADE is empty or 1ghz, not $(GRADE))
+endif
+export FLOW_GRADE = $(GRADE)
+
 include tools/tools.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD         ?= openroad
 
-FLOW        := build/flow
+FLOW        := $(BUILD)/flow
 STAMPS      := $(FLOW)/stamps
 
 # The equivalence checker refuses paths through the build link.
-FLOW_REAL    = $(realpath build)/flow
+FLOW_REAL    = $(realpath build)$(if $(GRADE),/$(GRADE))/flow
 
 RTL         := $(sort $(wildcard rtl/*.sv))
-CONSTRAINTS := $(sort $(wildcard constraints/*))
-LIBERTY     := $(shell echo 'source flow/settings.tcl; puts [join $$liberty_files]' | FLOW_HOME=$(FLOW_HOME) tclsh)
+CONSTRAINTS := constraints/tdmr.tcl $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc
+LIBERTY     := $(shell echo 'source flow/settings.tcl; puts [join $$liberty_files]' | FLOW_HOME=$(FLOW_HOME) FLOW_GRADE=$(GRADE) tclsh)
 LAYOUT      := flow/setup.tcl flow/settings.tcl tools/tools.mk $(CONSTRAINTS)
 
 export FLOW_BUILD = $(abspath $(FLOW))
-export FLOW_SDC   = $(abspath constraints/func.sdc)
-export FLOW_FINAL = $(abspath build/final)
-export FLOW_HANDOFF = $(abspath build/handoff)
+export FLOW_SDC   = $(abspath $(CONSTRAINT_DIR)/func.sdc)
+export FLOW_FINAL = $(abspath $(BUILD)/final)
+export FLOW_HANDOFF = $(abspath $(BUILD)/handoff)
 
 .DEFAULT_GOAL := place
 
@@ -70,7 +91,7 @@ $(STAMPS)/synth.sha: FORCE | build
 
 $(FLOW)/synth/tdmr.v: $(STAMPS)/synth.sha
 	@mkdir -p $(FLOW)/synth
-	$(SYNTH) $(FLOW)/synth constraints/func.sdc $(RTL) > $(FLOW)/synth.log 2>&1 || (tail -n 20 $(FLOW)/synth.log; exit 1)
+	$(SYNTH) $(FLOW)/synth $(CONSTRAINT_DIR)/func.sdc $(RTL) > $(FLOW)/synth.log 2>&1 || (tail -n 20 $(FLOW)/synth.log; exit 1)
 	@$(call SYNTH_SUMMARY,$(FLOW)/synth.log)
 
 # ============================================================================
@@ -121,8 +142,8 @@ $(FLOW)/placed.odb: $(STAMPS)/place.sha
 # Clock tree, routing and finishing
 # ============================================================================
 
-FINAL   := build/final
-HANDOFF := build/handoff
+FINAL   := $(BUILD)/final
+HANDOFF := $(BUILD)/handoff
 LATE    := flow/corners.tcl $(LAYOUT)
 
 cts: $(FLOW)/cts.odb
@@ -175,29 +196,38 @@ views: handoff
 
 handoff: $(HANDOFF)/tdmr_ff.lib $(HANDOFF)/tdmr.gds
 
+# The models carry no check on the asynchronous reset pins, which the chip
+# times as false paths (integration notes, section 7).
+export FLOW_MODEL_SDC = $(abspath $(HANDOFF)/$(CONSTRAINT_DIR)/func.sdc)
+
 $(STAMPS)/views.sha: $(FINAL)/tdmr.def FORCE
-	$(call hash,views,$(FINAL)/tdmr.def flow/views.tcl $(LATE))
+	$(call hash,views,$(FINAL)/tdmr.def flow/views.tcl scripts/liberty_resets.py $(LATE))
 
 $(HANDOFF)/tdmr_ss.lib: $(STAMPS)/views.sha
-	@mkdir -p $(HANDOFF)/constraints
+	@mkdir -p $(HANDOFF)/$(CONSTRAINT_DIR)
 	sed '/set_driving_cell/d' constraints/tdmr.tcl > $(HANDOFF)/constraints/tdmr.tcl
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/constraints/
+	cp $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc $(HANDOFF)/$(CONSTRAINT_DIR)/
 	FLOW_VIEW_CORNER=slow $(PNR) flow/views.tcl > $(FLOW)/views_slow.log 2>&1 \
 	  || (tail -n 20 $(FLOW)/views_slow.log; exit 1)
+	python3 scripts/liberty_resets.py $@
 
 $(HANDOFF)/tdmr_ff.lib: $(HANDOFF)/tdmr_ss.lib
 	FLOW_VIEW_CORNER=fast $(PNR) flow/views.tcl > $(FLOW)/views_fast.log 2>&1 \
 	  || (tail -n 20 $(FLOW)/views_fast.log; exit 1)
+	python3 scripts/liberty_resets.py $@
 	rm -rf $(HANDOFF)/constraints
 
 $(HANDOFF)/tdmr.gds: $(FINAL)/tdmr.gds
 	@mkdir -p $(HANDOFF)
 	cp $(FINAL)/tdmr.gds $(FINAL)/tdmr.v $(HANDOFF)/
 
-layout-picture: runs/layout.png
+# Pictures of the 1.0 GHz grade carry its name
+PICTURE := $(if $(GRADE),-$(GRADE))
+
+layout-picture: runs/layout$(PICTURE).png
 
 # The README's picture is a reduced copy of the full one
-runs/layout.png: $(FINAL)/layout.png
+runs/layout$(PICTURE).png: $(FINAL)/layout.png
 	convert $< -resize 640x -colors 96 $@
 
 $(FINAL)/layout.png: $(FINAL)/tdmr.def flow/picture.tcl
@@ -205,24 +235,24 @@ $(FINAL)/layout.png: $(FINAL)/tdmr.def flow/picture.tcl
 	  || (tail -n 5 $(FLOW)/layout_picture.log; exit 1)
 
 # Feed points of the IR check, where the chip's M8 straps cross the M7 ones
-power-sources: signoff/tdmr_sources.toml
+power-sources: signoff/$(NAME)_sources.toml
 
-signoff/tdmr_sources.toml: $(FINAL)/tdmr.def scripts/power_sources.py
+signoff/$(NAME)_sources.toml: $(FINAL)/tdmr.def scripts/power_sources.py
 	python3 scripts/power_sources.py $(FINAL)/tdmr.def $@
 
 # Cells coloured by unit, from their names or from the units that their
 # loads reach, and the routed length and slack of the AFE paths with the
 # sign-off run's slow parasitics
 .PHONY: units-picture units-paths
-units-picture: runs/units.png
+units-picture: runs/units$(PICTURE).png
 
-runs/units.png: $(FINAL)/tdmr.def scripts/units_dump.tcl scripts/units_image.py
+runs/units$(PICTURE).png: $(FINAL)/tdmr.def scripts/units_dump.tcl scripts/units_image.py
 	UNITS_DB=$(FINAL)/tdmr.odb UNITS_DUMP=$(FLOW)/units.txt $(PNR) scripts/units_dump.tcl > $(FLOW)/units.log 2>&1 \
 	  || (tail -n 20 $(FLOW)/units.log; exit 1)
 	python3 scripts/units_image.py $(FLOW)/units.txt --image $@ --table $(FLOW)/units.tsv
 
 units-paths: $(FINAL)/tdmr.def
-	UNITS_DB=$(FINAL)/tdmr.odb UNITS_SPEF=build/signoff/tdmr/parasitics/SS.spef $(PNR) scripts/units_paths.tcl \
+	UNITS_DB=$(FINAL)/tdmr.odb UNITS_SPEF=$(SIGNOFF_PARASITICS)/SS.spef $(PNR) scripts/units_paths.tcl \
 	  > $(FLOW)/units_paths.log 2>&1 || (tail -n 20 $(FLOW)/units_paths.log; exit 1)
 	@grep -h '^PATH' $(FLOW)/units_paths.log
 
@@ -291,7 +321,8 @@ $(FLOW)/equiv/global.pass: $(STAMPS)/equiv-flow.sha
 # Verification
 # ============================================================================
 
-SIGNOFF_CONFIG := signoff/tdmr.toml
+SIGNOFF_CONFIG := signoff/$(NAME).toml
+SIGNOFF_OUT    := $(BUILD)/signoff/$(NAME)
 SIGNOFF_CORES  := 4
 
 # Model self-checks, and the committed cases against a fresh generation
@@ -306,17 +337,19 @@ cases:
 	python3 tests/gen_cases.py
 
 bench: | build
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
 
 early: $(FLOW)/placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out build/signoff/early -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
-# The checks of every landing, in about 20 minutes
+# The checks of every landing: the 850 MHz block through placement, and the
+# bench of the 1.0 GHz grade at its period
 ci: | build
 	$(MAKE) model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
-	$(MAKE) ci-flow equiv-flow place check-floorplan
-	$(MAKE) early
+	signoff run signoff/tdmr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+	signoff run signoff/tdmr_1ghz.toml --only lock,design,bench --out build/signoff/ci-1ghz -j $(SIGNOFF_CORES)
+	$(MAKE) ci-flow equiv-flow place check-floorplan GRADE=
+	$(MAKE) early GRADE=
 
 # ============================================================================
 # Scan shift and reset checks
@@ -329,13 +362,13 @@ CHECK_NETLIST ?= $(FLOW)/placed.v
 .PHONY: scan-shift xcheck
 
 scan-shift: | build
-	python3 scripts/scan_shift.py --simulator '$(CHECK_SIM_GATES)' --work build/verif/scan-shift $(CHECK_NETLIST)
+	python3 scripts/scan_shift.py --simulator '$(CHECK_SIM_GATES)' --work $(BUILD)/verif/scan-shift $(CHECK_NETLIST)
 
 # The RTL and the netlist from power-up. Both run, and either failing fails.
 xcheck: | build
 	@status=0; \
-	python3 scripts/xcheck.py --simulator '$(CHECK_SIM)' --work build/verif/xcheck-rtl rtl || status=1; \
-	python3 scripts/xcheck.py --simulator '$(CHECK_SIM_GATES)' --work build/verif/xcheck-netlist $(CHECK_NETLIST) || status=1; \
+	python3 scripts/xcheck.py --simulator '$(CHECK_SIM)' --work $(BUILD)/verif/xcheck-rtl rtl || status=1; \
+	python3 scripts/xcheck.py --simulator '$(CHECK_SIM_GATES)' --work $(BUILD)/verif/xcheck-netlist $(CHECK_NETLIST) || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -364,41 +397,49 @@ clean-flow:
 # Targets that sign-off does not measure, on the routed layout in
 # build/final once it exists and on the placed one until then. TARGETS_ARGS
 # passes options to the driver, such as --stage placed or --only slvt_share.
-TARGETS_DIR := build/targets
+TARGETS_DIR := $(BUILD)/targets
 
 .PHONY: targets
 targets: | build
 	@mkdir -p $(TARGETS_DIR)
 	OPENROAD="$(OPENROAD)" TARGETS_SIM="$(TARGETS_SIM)" TARGETS_SIM_WINDOW='$(TARGETS_SIM_WINDOW)' \
-	  python3 scripts/targets.py --work $(TARGETS_DIR) --report $(TARGETS_DIR)/report.txt $(TARGETS_ARGS)
+	  python3 scripts/targets.py --grade '$(GRADE)' --work $(TARGETS_DIR) --report $(TARGETS_DIR)/report.txt $(TARGETS_ARGS)
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-.PHONY: signoff
+.PHONY: signoff signoff-grade
 
-# Every level from the sources to GDS, the sign-off command and the
+# Both grades from the sources to GDS, the sign-off command and the
 # project's own checks. All of them run, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS ?=
 
 signoff: | build
+	@status=0; \
+	$(MAKE) signoff-grade GRADE= || status=1; \
+	$(MAKE) signoff-grade GRADE=1ghz || status=1; \
+	exit $$status
+
+# One grade, the one that GRADE names
+signoff-grade: | build
 	$(MAKE) place layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tdmr $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(FINAL)/tdmr.v || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
-# A release run: the whole sign-off, then the release bars on the same
-# build, in a folder of their own.
+# A release run: the whole sign-off of both grades, then the release bars
+# on the same builds, in folders of their own.
 .PHONY: release
 release: | build
 	@status=0; \
 	$(MAKE) signoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/release --release || status=1; \
+	signoff run signoff/tdmr.toml -j 8 --out build/signoff/release --release || status=1; \
+	signoff run signoff/tdmr_1ghz.toml -j 8 --out build/1ghz/signoff/release --release || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -412,11 +453,15 @@ release: | build
 .PHONY: check-views check-views-damage
 check-views check-views-damage: PNR_THREADS := 4
 
+# The grade's pins and outline must equal the 850 MHz block's.
+VIEWS_ARGS := --handoff $(HANDOFF) --final $(FINAL) --constraints $(CONSTRAINT_DIR) \
+              $(if $(GRADE),--reference-lef build/handoff/tdmr.lef)
+
 check-views: | build
-	python3 scripts/check_views.py --timer '$(PNR)' --work build/views_check
+	python3 scripts/check_views.py --timer '$(PNR)' --work $(BUILD)/views_check $(VIEWS_ARGS)
 
 check-views-damage: | build
-	python3 scripts/damage_views.py --timer '$(PNR)'
+	python3 scripts/damage_views.py --timer '$(PNR)' --work $(BUILD)/views_check/damaged $(VIEWS_ARGS)
 
 # ============================================================================
 # Hold repair and worst paths
@@ -426,19 +471,19 @@ check-views-damage: | build
 # buffers by the class that they serve, in the clock tree and the route
 # stage. Worst endpoints of the final layout with the sign-off run's
 # parasitics, one corner a session.
-HOLD               := build/hold
-SIGNOFF_PARASITICS := build/signoff/tdmr/parasitics
+HOLD               := $(BUILD)/hold
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
 
 .PHONY: hold-classes worst-paths
 hold-classes worst-paths: PNR_THREADS := 4
 
 hold-classes: $(FLOW)/cts.odb $(FINAL)/tdmr.def | build
 	@mkdir -p $(HOLD)/cts $(HOLD)/final
-	HOLD_STEP=slack HOLD_FROM=tree HOLD_OUT=$(realpath build)/hold $(PNR) scripts/hold_classes.tcl > $(HOLD)/slack.log 2>&1 \
+	HOLD_STEP=slack HOLD_FROM=tree HOLD_OUT=$(abspath $(HOLD)) $(PNR) scripts/hold_classes.tcl > $(HOLD)/slack.log 2>&1 \
 	  || (tail -n 20 $(HOLD)/slack.log; exit 1)
-	HOLD_STEP=buffers HOLD_DB=$(FLOW)/cts.odb HOLD_OUT=$(realpath build)/hold/cts $(PNR) scripts/hold_classes.tcl > $(HOLD)/cts/buffers.log 2>&1 \
+	HOLD_STEP=buffers HOLD_DB=$(FLOW)/cts.odb HOLD_OUT=$(abspath $(HOLD))/cts $(PNR) scripts/hold_classes.tcl > $(HOLD)/cts/buffers.log 2>&1 \
 	  || (tail -n 20 $(HOLD)/cts/buffers.log; exit 1)
-	HOLD_STEP=buffers HOLD_DB=$(FINAL)/tdmr.odb HOLD_OUT=$(realpath build)/hold/final $(PNR) scripts/hold_classes.tcl > $(HOLD)/final/buffers.log 2>&1 \
+	HOLD_STEP=buffers HOLD_DB=$(FINAL)/tdmr.odb HOLD_OUT=$(abspath $(HOLD))/final $(PNR) scripts/hold_classes.tcl > $(HOLD)/final/buffers.log 2>&1 \
 	  || (tail -n 20 $(HOLD)/final/buffers.log; exit 1)
 	python3 scripts/hold_classes.py slack $(HOLD) > $(HOLD)/slack_tables.txt
 	python3 scripts/hold_classes.py buffers $(HOLD)/final --slack $(HOLD) --earlier $(HOLD)/cts > $(HOLD)/final/buffer_tables.txt

@@ -5,5 +5,6 @@
 set channel_period 10000
 set fabric_period  10000
 set scan_enable    1
+set channel_cycle  1176
 
 source [file join [file dirname [info script]] tdmr.tcl]

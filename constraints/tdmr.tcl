@@ -3,10 +3,15 @@
 # ============================================================================
 
 # Times in ps, capacitances in fF. The mode file sets channel_period,
-# fabric_period and scan_enable before sourcing this file. Crossings are
-# bounded by the functional channel period in both modes.
+# fabric_period, scan_enable and channel_cycle, the functional channel
+# period of its speed grade, before sourcing this file. Crossings are
+# bounded by channel_cycle in both modes.
 
-set channel_cycle 1176
+foreach name {channel_period fabric_period scan_enable channel_cycle} {
+    if {![info exists $name]} {
+        error "the mode file sets $name before sourcing tdmr.tcl"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Clocks

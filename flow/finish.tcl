@@ -14,9 +14,13 @@ file mkdir $final_dir
 # ----------------------------------------------------------------------------
 
 # Decap cells placed after routing can break the spacing to wires already
-# there, so only plain fillers go in. The RVT clock gates need fillers of
-# their own threshold beside them.
+# there, so only plain fillers go in. The RVT clock gates, and the SLVT
+# cells of the 1.0 GHz grade, need fillers of their own threshold beside
+# them.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+if {$grade eq "1ghz"} {
+    lappend filler_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -17,20 +17,40 @@ set tap_cell     TAPCELL_ASAP7_75t_L
 
 set memory_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64}
 
+# The speed grade (FLOW_GRADE of the Makefile): empty for the 850 MHz
+# block, 1ghz for the 1.0 GHz grade.
+set grade ""
+if {[info exists ::env(FLOW_GRADE)]} {
+    set grade $::env(FLOW_GRADE)
+}
+if {$grade ni {"" 1ghz}} {
+    error "FLOW_GRADE is empty or 1ghz, not $grade"
+}
+
 # Logic and flip-flops in LVT at the slow corner. The RVT buffer and
 # sequential views give the ports' driving cell and the clock gate that the
-# RTL instantiates. The memories come last, because the first library sets
-# the units.
-set liberty_files {}
-foreach name {
+# RTL instantiates. The 1.0 GHz grade may also use SLVT logic cells, which
+# come after LVT so that LVT stays the default. The memories come last,
+# because the first library sets the units.
+set liberty_names {
     asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
     asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
     asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
     asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
     asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
-    asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+}
+if {$grade eq "1ghz"} {
+    lappend liberty_names \
+        asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+        asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+}
+lappend liberty_names \
+    asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
     asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-} {
+set liberty_files {}
+foreach name $liberty_names {
     lappend liberty_files $lib_dir/$name
 }
 foreach master $memory_masters {
@@ -41,6 +61,9 @@ set lef_files [list \
     $lef_dir/asap7_tech_1x_201209.lef \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+if {$grade eq "1ghz"} {
+    lappend lef_files $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 foreach master $memory_masters {
     lappend lef_files $lef_dir/$master.lef
 }

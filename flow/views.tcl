@@ -48,7 +48,7 @@ read_db $final_dir/tdmr.odb
 set modes [list \
     func  $sdc_dir/func.sdc \
     shift $sdc_dir/shift.sdc \
-    model $handoff_dir/constraints/func.sdc]
+    model $::env(FLOW_MODEL_SDC)]
 foreach {mode sdc} $modes {
     set_mode $mode
     define_scene $mode -mode $mode -liberty $libraries

@@ -24,7 +24,7 @@ read_spef $::env(LATENCY_SPEF)
 
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+read_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Entry points

@@ -18,7 +18,23 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import activity  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BUILD = os.path.join(ROOT, "build")
+BUILD_LINK = os.path.join(ROOT, "build")
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# Build folder, constraints, design file, channel period and throughput of
+# each grade. The 1.0 GHz grade keeps the outline of the 850 MHz block, so
+# its utilization is reported and not held to a target.
+GRADES = {
+    "": {"build": "build", "constraints": "constraints", "design": "design.json",
+         "period_ns": "1.176", "throughput_min": 1.7, "utilization_target": True},
+    "1ghz": {"build": "build/1ghz", "constraints": "constraints/1ghz", "design": "design_1ghz.json",
+             "period_ns": "1.0", "throughput_min": 2.0, "utilization_target": False},
+}
+GRADE = GRADES[""]
+BUILD = os.path.join(ROOT, GRADE["build"])
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -29,7 +45,6 @@ UTILIZATION_TOLERANCE = 1.0
 SLVT_SHARE_MAX = 32.0
 HELD_POWER_RATIO_MAX = 0.15
 LOOP_LATENCY_MAX = 18
-THROUGHPUT_MIN = 1.7
 
 # Activity must reach nearly every pin, or the power rests on the timer's
 # own propagation of guessed activity.
@@ -45,12 +60,12 @@ LIMITS = {
     "clock_latency_fab": "none",
     "held_power_ratio": f"<={HELD_POWER_RATIO_MAX}",
     "loop_latency": f"<={LOOP_LATENCY_MAX}",
-    "throughput": f">={THROUGHPUT_MIN}Gb/s",
+    "throughput": ">={}Gb/s",
 }
 
 CLOCKS = {"clk_ch": "ch", "clk_fab": "fab"}
 SCOPE = ["tdmr_tb", "dut"]
-WORKLOAD = ["+test=workload", "+seed=1", "+old_zone_last=1999", "+period_ns=1.176"]
+WORKLOAD = ["+test=workload", "+seed=1", "+old_zone_last=1999"]
 TIMEOUT_S = 3600
 
 
@@ -63,7 +78,7 @@ def relative(path):
     if not path:
         return "none"
     absolute = os.path.realpath(path)
-    build = os.path.realpath(BUILD)
+    build = os.path.realpath(BUILD_LINK)
     if absolute.startswith(build + os.sep):
         return os.path.join("build", os.path.relpath(absolute, build))
     inside = os.path.relpath(absolute, ROOT)
@@ -175,7 +190,7 @@ class Database:
             need(self.spef, "SPEF")
         environment = dict(os.environ)
         environment.update({
-            "FLOW_SDC": os.path.join(ROOT, "constraints", "func.sdc"),
+            "FLOW_SDC": os.path.join(ROOT, GRADE["constraints"], "func.sdc"),
             "TARGETS_CORNER": corner,
             "TARGETS_REPORTS": reports,
             "TARGETS_VTS": " ".join(self.thresholds()),
@@ -210,7 +225,8 @@ def utilization(database, work):
     note = f"{relative(database.floorplan)} by scripts/check_floorplan.py"
     if os.path.exists(database.def_file) and os.path.getmtime(database.floorplan) > os.path.getmtime(database.def_file):
         note += f", newer than {relative(database.def_file)}"
-    return [("utilization_floorplan", f"{value:.2f}%", abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE, note)]
+    good = abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE if GRADE["utilization_target"] else None
+    return [("utilization_floorplan", f"{value:.2f}%", good, note)]
 
 
 # ----------------------------------------------------------------------------
@@ -275,7 +291,7 @@ def simulate(database, work, arguments):
     if missing:
         raise Unmeasured(f"no simulation model for {', '.join(sorted(missing)[:5])}")
 
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, GRADE["design"])) as handle:
         bench = json.load(handle)["bench"]["files"]
     sources = bench + [netlist] + sorted(glob.glob(os.path.join(ROOT, "rtl", "macros", "*.sv")))
     for path in models:
@@ -283,7 +299,8 @@ def simulate(database, work, arguments):
     simulator = shlex.split(tool("TARGETS_SIM"))
 
     # whole run for the windows and the verdict
-    text = run(simulator + sources + WORKLOAD, os.path.join(work, "workload.log"), label="the simulator")
+    workload = WORKLOAD + [f"+period_ns={GRADE['period_ns']}"]
+    text = run(simulator + sources + workload, os.path.join(work, "workload.log"), label="the simulator")
     if not re.search(r"^BENCH PASS$", text, flags=re.M):
         raise Unmeasured(f"the workload run on {relative(netlist)} does not pass, see {relative(work)}/workload.log")
     windows = {}
@@ -303,7 +320,7 @@ def simulate(database, work, arguments):
             os.remove(files[window])
         log = os.path.join(work, f"{window}.log")
         options = tool("TARGETS_SIM_WINDOW").format(saif=files[window], from_ps=start, to_ps=end)
-        text = run(simulator + sources + WORKLOAD + shlex.split(options), log, label="the simulator", check=False)
+        text = run(simulator + sources + workload + shlex.split(options), log, label="the simulator", check=False)
         if re.search(r"^(BENCH FAIL|.*CHECK FAILED)", text, flags=re.M):
             raise Unmeasured(f"the {window} window run fails a check, see {relative(log)}")
         duration, _, _ = activity.read_net_saif(need(files[window], "activity file"), SCOPE)
@@ -409,7 +426,7 @@ def bench_report(arguments):
     if not found:
         raise Unmeasured("no sign-off report in build/signoff has a bench run (make bench)")
     path = max(found)[1]
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, GRADE["design"])) as handle:
         design = json.load(handle)
     sources = design["files"] + design["bench"]["files"] + glob.glob(os.path.join(ROOT, "rtl", "macros", "*.sv"))
     newer = [name for name in sources if os.path.getmtime(os.path.join(ROOT, name)) > os.path.getmtime(path)]
@@ -434,7 +451,7 @@ def bench_figures(arguments):
     results = []
     for key, figure, good, shown in (
         ("loop_latency", "bench_loop_latency_cycles", lambda value: value <= LOOP_LATENCY_MAX, "{:g}"),
-        ("throughput", "bench_throughput_gbps", lambda value: value >= THROUGHPUT_MIN, "{:.4f}Gb/s"),
+        ("throughput", "bench_throughput_gbps", lambda value: value >= GRADE["throughput_min"], "{:.4f}Gb/s"),
     ):
         value = figures.get(figure)
         if not isinstance(value, (int, float)):
@@ -468,15 +485,20 @@ def arguments_of():
     parser.add_argument("--saif-active", help="net activity of the active window, instead of a run")
     parser.add_argument("--saif-held", help="net activity of the held window, instead of a run")
     parser.add_argument("--only", help="comma-separated measures: " + ", ".join(MEASURES))
-    parser.add_argument("--work", default=os.path.join(BUILD, "targets"))
+    parser.add_argument("--grade", default="", choices=sorted(GRADES), help="speed grade: empty or 1ghz")
+    parser.add_argument("--work", help="work folder (default: the grade's build folder, targets)")
     parser.add_argument("--report")
     return parser.parse_args()
 
 
 def main():
+    global GRADE, BUILD
     arguments = arguments_of()
+    GRADE = GRADES[arguments.grade]
+    BUILD = os.path.join(ROOT, GRADE["build"])
+    LIMITS["throughput"] = LIMITS["throughput"].format(GRADE["throughput_min"])
     database = Database(arguments)
-    work = os.path.abspath(arguments.work)
+    work = os.path.abspath(arguments.work or os.path.join(BUILD, "targets"))
     os.makedirs(work, exist_ok=True)
     chosen = arguments.only.split(",") if arguments.only else list(MEASURES)
     unknown = [name for name in chosen if name not in MEASURES]

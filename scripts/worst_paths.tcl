@@ -12,7 +12,7 @@ set role     [dict get {SS slow FF fast} $corner]
 set database [expr {[info exists ::env(WORST_DB)] ? $::env(WORST_DB) : "$::env(FLOW_FINAL)/tdmr.odb"}]
 set spef     $::env(WORST_SPEF)
 set out_dir  $::env(WORST_OUT)
-set sdc_dir  [file join [file dirname [info script]] .. constraints]
+set sdc_dir  [file dirname $::env(FLOW_SDC)]
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------

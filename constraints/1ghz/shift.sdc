@@ -1,0 +1,10 @@
+# ============================================================================
+# shift.sdc : scan shift mode constraints of the 1.0 GHz speed grade
+# ============================================================================
+
+set channel_period 10000
+set fabric_period  10000
+set scan_enable    1
+set channel_cycle  1000
+
+source [file join [file dirname [info script]] .. tdmr.tcl]
