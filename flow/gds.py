@@ -13,10 +13,13 @@ platform_dir = os.path.join(flow_home, "platforms", "asap7")
 lef_dir = os.path.join(platform_dir, "lef")
 memories = ["fakeregfile_128x64", "fakeregfile_64x64", "fakeram_256x64"]
 
+# The 1.0 GHz grade (FLOW_GRADE of the Makefile) also uses SLVT cells.
+thresholds = ("L", "R", "SL") if os.environ.get("FLOW_GRADE", "") == "1ghz" else ("L", "R")
+
 lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-lef_files += [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R")]
+lef_files += [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in thresholds]
 lef_files += [os.path.join(lef_dir, f"{name}.lef") for name in memories]
-gds_files = [os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R")]
+gds_files = [os.path.join(platform_dir, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds") for vt in thresholds]
 
 # The memories have no layout in the platform and stay empty cells.
 allowed_empty = re.compile(r"fake.*")
