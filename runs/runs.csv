@@ -55,3 +55,4 @@ margin-01,2026-12-23,f3009e8-dirty,final,0.0826,0.0,0.0121,,0,,39667,trial C: pa
 margin-01,2026-12-23,f3009e8-dirty,final,0.0471,0.0,0.0121,,0,,39269,trial D: path margin 45 ps on the same registers; timing-loop path worst; no gain; not adopted
 margin-01,2026-12-23,17f3555,signoff,0.0858,0.0,0.0103,0,0,6096.9,39849,trial E: SYNTH_AIM=0.96; utilization 53.92%; every check but record passes (figures moved); 870 hold buffers; not taken into release 1.0
 signoff-06,2026-12-23,84d578f,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,clean make signoff after the flow changes: SIGNOFF PASS (28 checks; lock passed in the working checkout); same netlist DEF and views as release-1.0 but the GDS write times; DRC seeds 1 to 8 pass; 18 min 1 s
+grade-01,2026-12-23,c07edc3,final,-0.1260,-38.551,,,,,41971,release 1.0 layout timed at 1.0 ns (no new layout); 692 of 13428 endpoints fail; full-adder ripple in branch metrics equalizers timing loops and ACS; complex-gate depth in exchange and traceback; AFE ports pass
