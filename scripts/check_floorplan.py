@@ -39,7 +39,8 @@ MEMORIES = {
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEF_DIR = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
-LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef"]
+LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef"]
 LEFS += [name + ".lef" for name in MEMORIES]
 
 failures = []

@@ -42,6 +42,7 @@ BUILD = os.path.join(ROOT, GRADE["build"])
 
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
+SCAN_CHAINS = 16
 SLVT_SHARE_MAX = 32.0
 HELD_POWER_RATIO_MAX = 0.15
 LOOP_LATENCY_MAX = 18
@@ -53,6 +54,8 @@ X_SHARE_MAX = 0.01
 
 LIMITS = {
     "utilization_floorplan": f"{UTILIZATION:.0f}+-{UTILIZATION_TOLERANCE:.0f}%",
+    "scan_chains": f"={SCAN_CHAINS}",
+    "clock_gates": ">0",
     "slvt_share": f"<={SLVT_SHARE_MAX:.0f}%",
     "clock_skew_ch": "none",
     "clock_latency_ch": "none",
@@ -144,7 +147,7 @@ class Database:
             self.netlist = arguments.netlist or os.path.join(flow, "placed.v")
             self.spef = arguments.spef or ""
         self.floorplan = arguments.floorplan or os.path.join(flow, "floorplan.def")
-        self.placed = os.path.join(flow, "placed.def")
+        self.placed = arguments.placed or os.path.join(flow, "placed.def")
         self.parsed = None
         self.lock = threading.Lock()
 
@@ -227,6 +230,34 @@ def utilization(database, work):
         note += f", newer than {relative(database.def_file)}"
     good = abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE if GRADE["utilization_target"] else None
     return [("utilization_floorplan", f"{value:.2f}%", good, note)]
+
+
+# ----------------------------------------------------------------------------
+# Scan chains and clock gates
+# ----------------------------------------------------------------------------
+
+def scan_and_gating(database, work):
+    """Chains as the floorplan check traces them on the placed layout, and
+    the clock gates of the netlist that the targets are measured on."""
+    log = os.path.join(work, "check_chains.log")
+    command = shlex.split(os.environ.get("OPENROAD", "openroad")) + [
+        "-python", "-exit", os.path.join(ROOT, "scripts", "check_floorplan.py"),
+        need(database.floorplan, "floorplan DEF"), need(database.placed, "placed DEF")]
+    run(command, log, label="the floorplan check", check=False)
+    with open(log) as handle:
+        text = handle.read()
+    count = re.search(r"^CHECK (PASS|FAIL) chain count: (\d+) chains", text, flags=re.M)
+    cover = re.search(r"^CHECK (PASS|FAIL) chain cover: (.*)$", text, flags=re.M)
+    results = []
+    if not count or not cover:
+        results.append(("scan_chains", "unmeasured", False, f"no chain count or cover line in {relative(log)}"))
+    else:
+        chains = int(count[2])
+        results.append(("scan_chains", str(chains), chains == SCAN_CHAINS and cover[1] == "PASS",
+                        f"{relative(database.placed)}, cover {cover[2]}"))
+    gates = [name for master, name, _ in database.instances() if master.startswith("ICG")]
+    results.append(("clock_gates", str(len(gates)), len(gates) > 0, f"ICG cells in {relative(database.netlist)}"))
+    return results
 
 
 # ----------------------------------------------------------------------------
@@ -467,6 +498,7 @@ def bench_figures(arguments):
 
 MEASURES = {
     "utilization_floorplan": ["utilization_floorplan"],
+    "scan": ["scan_chains", "clock_gates"],
     "slvt_share": ["slvt_share"],
     "clocks": ["clock_skew_ch", "clock_latency_ch", "clock_skew_fab", "clock_latency_fab"],
     "held_power_ratio": ["held_power_ratio"],
@@ -481,6 +513,7 @@ def arguments_of():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--spef")
     parser.add_argument("--floorplan", help="floorplan DEF")
+    parser.add_argument("--placed", help="placed DEF with the scan chains")
     parser.add_argument("--bench-report", help="sign-off report.json with the bench figures")
     parser.add_argument("--saif-active", help="net activity of the active window, instead of a run")
     parser.add_argument("--saif-held", help="net activity of the held window, instead of a run")
@@ -507,6 +540,7 @@ def main():
 
     work_of = {
         "utilization_floorplan": lambda: utilization(database, work),
+        "scan": lambda: scan_and_gating(database, work),
         "slvt_share": lambda: slvt_share(database, work),
         "clocks": lambda: clocks(database, work),
         "held_power_ratio": lambda: held_power(database, work, arguments),
