@@ -18,6 +18,9 @@ else ifeq ($(GRADE),1ghz)
 BUILD          := build/1ghz
 NAME           := tdmr_1ghz
 CONSTRAINT_DIR := constraints/1ghz
+# Every path built for 96% of the period gained 11 ps at sign-off (run
+# grade-03).
+SYNTH_AIM      ?= 0.96
 else
 $(error GRADE is empty or 1ghz, not $(GRADE))
 endif

@@ -127,3 +127,22 @@ proc report_stage_timing {name} {
 # ----------------------------------------------------------------------------
 
 set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The 1.0 GHz grade repairs hold with LVT cells only. An SLVT buffer gives
+# less delay for more leakage, and with SLVT allowed the repair took 57 of
+# them in run grade-02 (setup repair can still swap one to SLVT later).
+proc repair_hold {args} {
+    global grade dont_use_cells
+    if {$grade eq "1ghz"} {
+        set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    }
+    repair_timing -hold {*}$args
+    if {$grade eq "1ghz"} {
+        unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+        set_dont_use $dont_use_cells
+    }
+}

@@ -74,7 +74,54 @@ foreach inst $memories {
 # constraints take from the tree once it is marked as built.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The neighbours' budgets count from the mean arrival of clk_ch, and
+# sign-off holds each register on a channel port path within 5% of the
+# period of it. The builder clocked three copies of the formatter hold
+# register, which sit by the clock gates that they enable, 62 to 74 ps
+# after the mean at 1000 ps here and 58 ps at sign-off (run grade-03). A
+# port register more than 5% of the period after the mean is therefore
+# taken off its leaf buffer onto the buffer's input net, one buffer
+# earlier.
+set_mode func_slow
+set mean_arrival [mean_clock_arrival clk_ch func_slow]
+set late_limit   [expr {0.05 * [get_property [get_clocks clk_ch] period]}]
+set channel_ports_in  [get_ports {afe_sample* fmt_hold}]
+set channel_ports_out [get_ports {afe_phase* sd_*}]
+set port_registers [concat \
+    [get_fanout -from $channel_ports_in -endpoints_only -only_cells] \
+    [get_fanin -to $channel_ports_out -startpoints_only -only_cells]]
+set block [ord::get_db_block]
+foreach cell [lsort -unique $port_registers] {
+    set name [get_full_name $cell]
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$name eq "" || ![llength $clock_pin]} {
+        continue
+    }
+    set late [expr {[get_property $clock_pin arrival_max_rise] - $mean_arrival}]
+    if {$late <= $late_limit} {
+        continue
+    }
+    set iterm [$block findITerm $name/CLK]
+    set leaf_buffer ""
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set leaf_buffer [$candidate getInst]
+        }
+    }
+    if {$leaf_buffer eq "" || ![string match clkbuf_* [$leaf_buffer getName]]} {
+        error "$name/CLK is [format %.1f $late] ps late and has no leaf buffer"
+    }
+    set trunk_net [[$leaf_buffer findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $trunk_net
+    puts [format "CTS %s/CLK %.1f ps after the mean, moved to %s" $name $late [$trunk_net getName]]
+}
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
@@ -90,7 +137,7 @@ set setup_margin 10
 set hold_margin  10
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose

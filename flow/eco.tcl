@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

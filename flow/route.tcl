@@ -49,7 +49,7 @@ repair_timing -setup -setup_margin $setup_margin
 # wires still to come, which put 500 of its 564 buffers on ends with 10 to
 # 25 ps of hold slack (run hold-01). Only the ends under the margin are
 # repaired here.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 

@@ -224,7 +224,7 @@ def region_table(die, instances, out):
 
     print("\t".join(["unit", "cells", "named", "area_um2", "centroid_x", "centroid_y",
                      "box80_x0", "box80_y0", "box80_x1", "box80_y1",
-                     "third", "third_share", "half", "half_share"]), file=out)
+                     "third", "third_share", "half", "half_share", "slvt", "slvt_share"]), file=out)
     for name in classes:
         cells = members[name]
         if not cells:
@@ -246,10 +246,12 @@ def region_table(die, instances, out):
         third = max(range(3), key=lambda index: by_third[index])
         half = max(range(2), key=lambda index: by_half[index])
         named = sum(1 for inst in cells if inst.how == "name")
+        slvt = sum(1 for inst in cells if inst.master.endswith("_ASAP7_75t_SL"))
         print("\t".join([name, str(len(cells)), str(named), "%.1f" % area, "%.1f" % cx, "%.1f" % cy]
                         + ["%.1f" % value for value in box]
                         + [thirds[third], "%.0f" % (100 * by_third[third] / area),
-                           halves[half], "%.0f" % (100 * by_half[half] / area)]), file=out)
+                           halves[half], "%.0f" % (100 * by_half[half] / area),
+                           str(slvt), "%.1f" % (100.0 * slvt / len(cells))]), file=out)
 
     print("\t".join(["memory", "master", "x0", "y0", "x1", "y1"]), file=out)
     for inst in sorted(instances.values(), key=lambda cell: cell.name):
