@@ -104,7 +104,7 @@ $(FLOW)/synth/tdmr.v: $(STAMPS)/synth.sha
 floorplan: $(FLOW)/floorplan.odb
 
 $(STAMPS)/floorplan.sha: $(FLOW)/synth/tdmr.v FORCE
-	$(call hash,floorplan,$(FLOW)/synth/tdmr.v flow/floorplan.tcl flow/pins.tcl $(LAYOUT))
+	$(call hash,floorplan,$(FLOW)/synth/tdmr.v flow/floorplan.tcl flow/pins.tcl flow/pin_positions.tcl $(LAYOUT))
 
 $(FLOW)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call layout,floorplan)
@@ -120,7 +120,7 @@ $(FLOW)/grid.odb: $(STAMPS)/grid.sha
 scan: $(FLOW)/scan.odb
 
 $(STAMPS)/scan.sha: $(FLOW)/grid.odb FORCE
-	$(call hash,scan,$(FLOW)/grid.odb flow/scan.tcl flow/chains.tcl flow/pins.tcl $(LAYOUT))
+	$(call hash,scan,$(FLOW)/grid.odb flow/scan.tcl flow/chains.tcl flow/pins.tcl flow/pin_positions.tcl $(LAYOUT))
 
 $(FLOW)/scan.odb: $(STAMPS)/scan.sha
 	$(call layout,scan)
@@ -231,7 +231,7 @@ layout-picture: runs/layout$(PICTURE).png
 
 # The README's picture is a reduced copy of the full one
 runs/layout$(PICTURE).png: $(FINAL)/layout.png
-	convert $< -resize 640x -colors 96 $@
+	convert $< -resize 640x -colors 96 -define png:exclude-chunks=date,time $@
 
 $(FINAL)/layout.png: $(FINAL)/tdmr.def flow/picture.tcl
 	DEF=$(FINAL)/tdmr.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 1 -exit flow/picture.tcl > $(FLOW)/layout_picture.log 2>&1 \
