@@ -56,3 +56,6 @@ margin-01,2026-12-23,f3009e8-dirty,final,0.0471,0.0,0.0121,,0,,39269,trial D: pa
 margin-01,2026-12-23,17f3555,signoff,0.0858,0.0,0.0103,0,0,6096.9,39849,trial E: SYNTH_AIM=0.96; utilization 53.92%; every check but record passes (figures moved); 870 hold buffers; not taken into release 1.0
 signoff-06,2026-12-23,84d578f,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,clean make signoff after the flow changes: SIGNOFF PASS (28 checks; lock passed in the working checkout); same netlist DEF and views as release-1.0 but the GDS write times; DRC seeds 1 to 8 pass; 18 min 1 s
 grade-01,2026-12-23,c07edc3,final,-0.1260,-38.551,,,,,41971,release 1.0 layout timed at 1.0 ns (no new layout); 692 of 13428 endpoints fail; full-adder ripple in branch metrics equalizers timing loops and ACS; complex-gate depth in exchange and traceback; AFE ports pass
+grade-02,2026-12-23,6ddc403,signoff,0.0090,0.0,0.0115,0,0,6137.6,39350,first 1.0 GHz layout: synthesis at 1000 ps with SLVT; timing met at sign-off; DRC and LVS failed on the stream (SLVT cells undrawn) and passed after c07edc3; SLVT 16.44%; IR 2.89%; 1227 hold buffers
+grade-03,2026-12-23,cf3d352-dirty,final,0.0250,0.0,0.0117,,,,,trial C: aim 0.96, LVT hold repair, late port registers moved up the tree; sign-off timing checks pass; port registers 40.9 ps from the mean; trial B before it failed the clock check at 57.7 ps
+grade-03,2026-12-23,945cbee,final,0.0209,0.0,0.0116,,,,,trial D adopted: C with the 850 MHz pins; LEF pins equal the 850 MHz LEF; sign-off timing checks pass; SLVT 8.82%; 1607 hold buffers
