@@ -17,18 +17,21 @@ cycle, 1.7 Gb/s for the pair. The AHB-Lite configuration slave runs on
 ``clk_fab`` at 400 MHz, asynchronous to ``clk_ch``. The ports, registers and
 cycle rules are given in the Meadowlark-TDMR interface document.
 
-Every figure in these notes comes from release run release-1.0, unless a
-section names another run.
+A 1.0 GHz grade of the block, with the same outline and pins, is
+described in section 11. Every figure in these notes comes from release
+run release-1.1, whose 850 MHz figures equal those of release run
+release-1.0, unless a section names another run.
 
 2 Hand-off views
 ================
 
 ``make handoff`` writes the views of the following table to
-``build/handoff/``, from the routed database. ``runs/release-1.0.rst`` gives
-the SHA-256 of each view of the release. Since commit 84d578f the GDS is
-written without write times, so a build of a later commit gives a GDS with
-another SHA-256 (``2b72f5e2...``) and the same layout; the other views are
-byte for byte those of the release (run signoff-06).
+``build/handoff/``, from the routed database. ``runs/release-1.1.rst`` gives
+the SHA-256 of each view of both grades. Against release 1.0 the 850 MHz
+views of release 1.1 have the same layout, netlist, abstract, parasitics
+and constraints. The GDS is written without write times since commit
+84d578f, and the Liberty models carry no arc on the reset pins (section
+7), so those three files differ from release 1.0.
 
 =========== ================== ==================================================
 View        File               Contents
@@ -295,8 +298,14 @@ IR drop            at most 3% a rail            2.44%      release-1.0
 The five memory macros have typical Liberty views only. The constraints
 scale their delays and checks by 1.45 at SS and their delays by 0.75 at FF,
 so every timing figure that rests on a memory path, in the runs and in the
-hand-off Liberty models, is an estimate. The power and IR-drop figures rest
-on the macro power estimates of the following table, and are estimates too.
+hand-off Liberty models, is an estimate. The power and IR-drop figures are
+estimates too. The sign-off power analysis takes each memory's power from
+the internal-power tables of the platform's memory views, 20.3 mW for the
+five at the workload's activity, and adds the estimates of the following
+table to each instance, 12 mW more. The 32.3 mW of memory power in the
+release figures is that sum. The drop therefore rests on about 2.7 times
+the specification's own estimate of the memories, so the memory pins,
+where the worst drop lies, are judged with a margin.
 
 ====================== ===== ==============
 Macro                  Count Power estimate
@@ -305,3 +314,72 @@ Macro                  Count Power estimate
 ``fakeregfile_64x64``  2     2.5 mW each
 ``fakeram_256x64``     1     1 mW
 ====================== ===== ==============
+
+11 The 1.0 GHz grade
+====================
+
+The 1.0 GHz grade is the same block with ``clk_ch`` at 1.000 ns, 2.0 Gb/s
+for the pair. It has exactly the function of the 850 MHz block, cycle for
+cycle at every port, the same outline, the same pins (its LEF pins equal
+those of the 850 MHz LEF, shape for shape) and the same supply pins, and
+it replaces the 850 MHz block on the chip unchanged. Its views are written
+to ``build/1ghz/handoff/`` with the names of section 2, and its constraints
+are ``constraints/1ghz/func.sdc`` and ``shift.sdc``. Every figure of this
+section comes from release run release-1.1.
+
+The grade differs from the 850 MHz block as follows:
+
+* ``clk_ch`` has a period of 1.000 ns with the same uncertainties. The
+  neighbours keep their budgets of section 6 in ns, so the block's own
+  share of the AFE paths is 200 ps instead of 376 ps.
+* 8.82% of its cells are SLVT (3,875 of 43,946), most of them in the
+  branch metrics and timing loops. Flip-flops, clock buffers and hold
+  buffers stay LVT.
+* It has 39,926 cells after synthesis and 43,946 after layout, in the same
+  outline, at 54.09% utilization at the floorplan.
+
+The grade's insertion delays are given in the following table, in ps, as
+in section 5.
+
+=========== ====== ========= ===== ======== ===== ======
+Clock       Corner Sinks     Count Earliest Mean  Latest
+=========== ====== ========= ===== ======== ===== ======
+``clk_ch``  SS     registers 5,153 196.1    239.2 295.3
+``clk_ch``  SS     memories  8     190.4    232.8 250.3
+``clk_ch``  FF     registers 5,153 107.9    132.2 162.2
+``clk_ch``  FF     memories  8     111.5    134.4 144.9
+``clk_fab`` SS     registers 512   172.8    205.8 209.0
+``clk_fab`` SS     memory    1     155.8    179.2 179.2
+``clk_fab`` FF     registers 512   98.4     117.0 121.0
+``clk_fab`` FF     memory    1     90.9     103.8 103.8
+=========== ====== ========= ===== ======== ===== ======
+
+The grade's other figures are given in the following table.
+
+================== ============================ ================== ==================
+Figure             Target                       Measured           850 MHz block
+================== ============================ ================== ==================
+setup slack, SS    at least 0                   +20.9 ps           +57.4 ps
+hold slack, FF     at least 0                   +11.6 ps           +9.8 ps
+loop latency       at most 18 cycles            17 cycles          17 cycles
+throughput         2.0 Gb/s for the pair        2.0000 Gb/s        1.7007 Gb/s
+held-power ratio   at most 15% of full-load     4.41% (TT)         5.16% (TT)
+                   standard-cell power          9.08% (SS)         9.27% (SS)
+power              not a target                 51.35 mW           43.26 mW
+IR drop, VDD       at most 3% a rail            2.73%              2.31%
+IR drop, VSS       at most 3% a rail            2.89%              2.44%
+================== ============================ ================== ==================
+
+The grade's memory power estimates are those of the table in section 10
+scaled to 1.0 GHz: 3.6 mW for each survivor memory, 3.0 mW for each delay
+memory and 1.2 mW for the zone memory, 14.4 mW in all. The power analysis
+adds them to the 23.6 mW that the platform's memory views give at 1.0 GHz,
+so the drop rests on 38.0 mW of memory power. The worst drop of each rail
+lies at a memory supply pin (delay memory 0 on ``VDD``, survivor memory 1
+on ``VSS``). The standard cells' pins read at most 1.02% on ``VDD`` and
+1.93% on ``VSS`` (run release-1.1, section 4), so the IR share that the
+grade takes of the chip's budget is 3% a rail, as for the 850 MHz block,
+with 0.11% of margin left on ``VSS``.
+A chip that places the grade must allow for the extra 8.1 mW of the whole
+block over the 850 MHz block.
+

@@ -690,7 +690,77 @@ stitched by clock group, the flip-flops of one clock gate in a row, so that
 a chain passes from one gate's subtree to another only at a group boundary.
 SDFH has only QN, so the chains invert.
 
-10 Measured figures
+10 The 1.0 GHz grade
+===================
+
+The 1.0 GHz grade is the same block, cycle for cycle at every port, with
+``clk_ch`` at 1.000 ns. It has the outline and the pins of the 850 MHz
+block, so that it replaces it on the chip unchanged, and it is built from
+the same RTL by its own synthesis and layout (``make GRADE=1ghz``).
+
+10.1 Budgets
+------------
+
+The channel period is 1,000 ps, with the 35 ps setup and 8 ps hold
+uncertainty of the 850 MHz block. ``clk_fab`` stays at 2.5 ns and scan
+shift at 10 ns. The neighbours keep their budgets in ns, so the block's
+own share of each channel port shrinks by the 176 ps that the period
+loses. The shares are given in the following table.
+
+=================== ============ ============================ ==========
+Ports               Neighbour    Block's share at 1,000 ps    At 850 MHz
+=================== ============ ============================ ==========
+``afe_sample*`` in  765 ps       1,000 - 765 - 35 = 200 ps    376 ps
+``afe_phase*`` out  765 ps       200 ps                       376 ps
+``fmt_hold`` in     530 ps       435 ps                       611 ps
+``sd_*`` out        470 ps       495 ps                       671 ps
+``ahb_*``           1.1 ns       1,325 ps                     1,325 ps
+=================== ============ ============================ ==========
+
+The port registers must stay within 5% of the period, 50 ps, of the mean
+clock arrival that the budgets count from.
+
+The block decides one bit per track per cycle, so the pair carries 2.0
+Gb/s at 1.0 GHz. The loop latency is counted in cycles and stays at 17,
+against the limit of 18.
+
+10.2 Threshold voltages
+-----------------------
+
+The grade may use SLVT logic cells beside LVT, up to 32% of the cells.
+Flip-flops, clock gates, clock buffers and the hold repair stay LVT (the
+instantiated clock gates RVT), so that the tree and the hold buffers keep
+their delays and SLVT serves only late logic. Synthesis chooses the
+threshold of each cell by its slack. SLVT leaks several times more than
+LVT, and the held standard-cell power stays limited to 15% of full load.
+
+10.3 Supply
+-----------
+
+The memory power estimates of the 850 MHz block (3.0 mW for each survivor
+memory, 2.5 mW for each delay memory and 1.0 mW for the zone memory) are
+scaled by 1,000/850 and rounded up: 3.6, 3.0 and 1.2 mW. The static drop
+stays limited to 3% per rail, on the same grid and feed points as the
+850 MHz block.
+
+10.4 Measured figures
+---------------------
+
+The figures of the grade are given in the following table with the run
+that made each.
+
+=================================== ============== ===================
+Figure                              Value          Run
+=================================== ============== ===================
+setup slack, SS                     +20.9 ps       release-1.1
+hold slack, FF                      +11.6 ps       release-1.1
+SLVT share                          8.82%          release-1.1
+utilization at the floorplan        54.09%         release-1.1
+IR drop, worst rail                 2.89%          release-1.1
+held-power ratio, TT                4.41%          release-1.1
+=================================== ============== ===================
+
+11 Measured figures
 ===================
 
 The figures are given in the following table with the run that made each.

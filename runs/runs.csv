@@ -59,3 +59,5 @@ grade-01,2026-12-23,c07edc3,final,-0.1260,-38.551,,,,,41971,release 1.0 layout t
 grade-02,2026-12-23,6ddc403,signoff,0.0090,0.0,0.0115,0,0,6137.6,39350,first 1.0 GHz layout: synthesis at 1000 ps with SLVT; timing met at sign-off; DRC and LVS failed on the stream (SLVT cells undrawn) and passed after c07edc3; SLVT 16.44%; IR 2.89%; 1227 hold buffers
 grade-03,2026-12-23,cf3d352-dirty,final,0.0250,0.0,0.0117,,,,,trial C: aim 0.96, LVT hold repair, late port registers moved up the tree; sign-off timing checks pass; port registers 40.9 ps from the mean; trial B before it failed the clock check at 57.7 ps
 grade-03,2026-12-23,945cbee,final,0.0209,0.0,0.0116,,,,,trial D adopted: C with the 850 MHz pins; LEF pins equal the 850 MHz LEF; sign-off timing checks pass; SLVT 8.82%; 1607 hold buffers
+release-1.1,2026-12-23,9fbcd13,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,850 MHz block of release 1.1 from a clean checkout: SIGNOFF PASS (28 checks with the record written; 29 with --release); own checks pass; layout netlist and LEF equal to release 1.0
+release-1.1,2026-12-23,9fbcd13,signoff,0.0209,0.0,0.0116,0,0,6215.9,39926,1.0 GHz grade of release 1.1 from a clean checkout: SIGNOFF PASS (28 checks with the record written; 29 with --release); own checks pass; SLVT 8.82%; IR 2.89%; held power 4.41%; 1607 hold buffers

@@ -20,3 +20,24 @@ tdmr,setup_slack_ns,0.057368
 tdmr,synth_cells,38549
 tdmr,timed_endpoints,23656
 tdmr,wire_length_um,234069
+tdmr_1ghz,bench_active_from_ns,1425.6
+tdmr_1ghz,bench_active_to_ns,2625.6
+tdmr_1ghz,bench_cycles,7439
+tdmr_1ghz,bench_decision_latency_edges,329
+tdmr_1ghz,bench_held_from_ns,2710.6
+tdmr_1ghz,bench_held_to_ns,3910.6
+tdmr_1ghz,bench_loop_latency_cycles,17
+tdmr_1ghz,bench_throughput_gbps,2
+tdmr_1ghz,cell_area_um2,6215.89
+tdmr_1ghz,core_area_um2,14025.5
+tdmr_1ghz,die_area_um2,14284.1
+tdmr_1ghz,excepted_endpoints,6396
+tdmr_1ghz,exceptions,7
+tdmr_1ghz,hold_slack_ns,0.011636
+tdmr_1ghz,max_delays_ns,3
+tdmr_1ghz,period_ns,1
+tdmr_1ghz,power_mw,51.3541
+tdmr_1ghz,setup_slack_ns,0.020924
+tdmr_1ghz,synth_cells,39926
+tdmr_1ghz,timed_endpoints,23656
+tdmr_1ghz,wire_length_um,234128
