@@ -364,6 +364,42 @@ The beat of step m is registered at active edge m + L, where L is the
 decision latency given in section 10, so from active edge L on every active
 edge registers one beat.
 
+4.9 Saturation flags
+--------------------
+
+*New in release 1.2 (levels* ``tdmr_eco1`` *and* ``tdmr_1ghz_eco1``\ *).
+The levels* ``tdmr`` *and* ``tdmr_1ghz`` *have no flags and read them as
+zero.*
+
+Each reader k has a saturation flag F_k. F_k is set at an active edge at
+which the equalizer output register of reader k takes a value that sat10
+changed, that is, when (acc_k[n] + 32) >>> 6 lies outside -512 to 511 for
+the y_k[n] registered at that edge (active edge n+3). Once set, F_k stays set
+until it is cleared:
+
+* in the zone apply edge (section 5.3), whatever the equalizer output is;
+* in every edge of the channel reset, so that F_k is 0 from the first
+  clearing edge until an active edge after the reset sets it.
+
+Both flags sit behind one clock gate of their own. Its enable is the gate
+enable of the equalizer output registers (the inverted registered hold ORed
+with the synchronised channel reset) ORed with the apply. The apply edge is
+a held edge, in which the hold gates are closed, so the apply must open this
+gate by itself, as it opens the gate of the coefficient registers. In every
+other held edge outside the channel reset the gate is closed and both flags
+keep their value.
+
+A saturation and an apply never meet in one edge: a flag is set only in an
+active edge, and the apply edge is held. The edge before an apply edge may
+set a flag, which the apply then clears. The first two active edges after
+the apply load y values whose products were registered before the hold,
+with the old set's taps (section 4.4), so they may set a flag again from the
+old set. From the third active edge after the apply on, y comes from the new
+set's taps.
+
+After power-up, and after scan shift, the flags hold unknown values until
+the first channel reset.
+
 5 Hold and zone switch
 ======================
 
@@ -386,6 +422,9 @@ cycle:
 * the reset synchronisers;
 * the coefficient and expected-value registers, which sit on a gate enabled
   by the apply or the reset.
+
+The saturation flags of release 1.2 (section 4.9) sit on a gate that the
+registered hold enables like the others, and that the apply opens as well.
 
 Memory chip, read and write enables are low on every edge that is not
 active. A memory read is issued on an active edge and its data are used on
@@ -507,8 +546,9 @@ Address         Name         Access Function
 =============== ============ ====== ======================================================
 0x000           ``ID``       R      0x54444D52
 0x004           ``STATUS``   R      [0] busy, [1] request, [2] acknowledge (synchronised),
-                                    [3] channel in reset (synchronised), [12:8] last
-                                    accepted zone
+                                    [3] channel in reset (synchronised), [4] reader 0
+                                    saturated, [5] reader 1 saturated (both synchronised,
+                                    release 1.2, section 7.6), [12:8] last accepted zone
 0x008           ``ZONE_CMD`` R/W    write: [4:0] zone to apply; read: last accepted zone
 0x800 to 0xFFF  zone memory  R/W    word w = haddr[10:3], half = haddr[2]
 =============== ============ ====== ======================================================
@@ -565,6 +605,77 @@ and the last staging load by at least one ``clk_fab`` cycle and two
 logic between the staging register and the expected-value registers. That
 path is bounded by a maximum delay of two channel periods instead of being
 timed as a channel path (see ``constraints/``).
+
+7.6 Saturation flags in STATUS
+------------------------------
+
+*New in release 1.2.* Each saturation flag F_k of section 4.9 reaches the
+fabric side through a two-flop synchroniser of its own on ``clk_fab``, which
+takes no reset. ``STATUS`` bit 4 reads F_0 and bit 5 reads F_1 as the
+second stage of its synchroniser gives it at the end of the read's address
+phase. The bits are read-only; a write to ``STATUS`` changes nothing.
+
+A ``STATUS`` read returns each flag as it stood at the second rising edge
+of ``clk_fab`` before the end of its address phase; where the flag changed
+at that edge, the read returns either value. Edges are counted at the
+flip-flops' clock pins: at the ports, the two clocks' insertion delays
+differ by the figures of the integration notes (section 5).
+
+Below, the edges of ``clk_fab`` are counted from the channel edge that sets
+or clears a flag: the first rising edge of ``clk_fab`` after that channel
+edge is edge 1. Edge 1 may or may not capture the new level. The bounds that
+firmware may rely on are these:
+
+* For a change that lasts at least until edge 2, a ``STATUS`` read whose
+  address phase ends at edge 4 or later, up to the next change of the flag,
+  returns the new value. One that ends at edge 2 or earlier returns the old
+  value, and one that ends at edge 3 returns either. A flag that is set and
+  cleared again within one ``clk_fab`` period (a saturation in the edge
+  before an apply) may be read as 1 once, or not at all.
+* The two flags, and bits 2 and 3, cross through synchronisers of their own,
+  so a read that ends at edge 3 after a change of several of them in one
+  channel edge may show them apart. Only ``busy`` orders the flags against
+  the zone handshake, as follows.
+* The apply edge clears both flags and raises the acknowledge in one channel
+  edge. ``busy`` clears only after the fabric side has seen the acknowledge
+  high, lowered the request, the channel has seen the request low and
+  lowered the acknowledge, and the fabric side has seen the acknowledge low.
+  The ``busy`` register therefore falls at edge 6 after the apply edge or
+  later, and a read returns ``busy`` = 0 from edge 7 on, while the cleared
+  flags reach every read from edge 4. A ``STATUS`` read that returns
+  ``busy`` = 0 after a zone command that was accepted (OKAY), with no
+  fabric reset since, therefore shows no saturation from an edge before the
+  apply. It can show a flag set in the first two active edges after the
+  apply by the old set's taps (section 4.9); firmware that judges a new set
+  alone reads ``STATUS`` again after three active edges have passed, or
+  re-applies the zone with the formatter holding.
+* A command that receives ERROR applies nothing and clears no flag. A fabric
+  reset during the handshake clears ``busy`` at once, while the channel may
+  still apply the pending set later (section 2.2), so ``busy`` = 0 then says
+  nothing about the flags.
+* While the fabric reset is active, every transfer receives ERROR (section
+  2.2), and a read returns no ``STATUS``. The synchronisers keep running, so
+  the first read after the fabric reset, in the first cycle that takes a
+  transfer, returns the flags as the bounds above give them. The fabric
+  reset does not change the flags.
+* The channel reset clears both flags in its first clearing edge and keeps
+  them clear until an active edge after the reset sets them. A read whose
+  address phase ends at edge 4 after the clearing edge, or later, returns 0
+  while the reset lasts and until such an edge. The reset clears the
+  coefficients, so after it a flag can be set only once a zone set has been
+  applied (by a new command, or by a request still pending, section 2.2)
+  and three active edges have passed: at the fourth channel edge after the
+  one that releases the internal reset, at the earliest. A read whose
+  address phase ends at the third ``clk_fab`` edge after that release, or
+  earlier, therefore returns 0; this covers the first read after the
+  channel reset ends.
+* Held edges other than the apply edge change neither flag, so a servo
+  wedge, a defect or any other hold leaves ``STATUS`` bits 4 and 5 as they
+  were.
+
+The crossing is listed in the sign-off configurations of the ECO levels as a
+synchroniser, and its first stage is bounded to one channel period, like the
+other single-bit synchronisers (``constraints/eco1.tcl``).
 
 8 Floorplan
 ===========
