@@ -345,14 +345,34 @@ bench: | build
 early: $(FLOW)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
-# The checks of every landing: the 850 MHz block through placement, and the
-# bench of the 1.0 GHz grade at its period
+# The checks of every landing: the 850 MHz block through placement, the
+# bench of the 1.0 GHz grade at its period, and for each ECO level the
+# patch applied, its bench, and its constraints on its synthesized netlist
 ci: | build
 	$(MAKE) model
 	signoff run signoff/tdmr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 	signoff run signoff/tdmr_1ghz.toml --only lock,design,bench --out build/signoff/ci-1ghz -j $(SIGNOFF_CORES)
 	$(MAKE) ci-flow equiv-flow place check-floorplan GRADE=
 	$(MAKE) early GRADE=
+	$(MAKE) eco1-model
+	$(MAKE) ci-eco GRADE=
+	$(MAKE) ci-eco GRADE=1ghz
+
+.PHONY: ci-eco eco1-model
+ci-eco: | build
+	$(MAKE) eco1-synth
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO)/signoff/ci -j $(SIGNOFF_CORES)
+	signoff run signoff/$(ECO_NAME).toml --early $(ECO)/synth/tdmr.v --out $(ECO)/signoff/early -j $(SIGNOFF_CORES)
+
+# The patched model's self-checks, and the patched cases against a fresh
+# generation by the patched generator
+eco1-model: eco1-src
+	cd $(ECO_SRC) && python3 model/test_model.py
+	rm -rf build/eco1/cases
+	cd $(ECO_SRC) && python3 tests/gen_cases.py --out $(CURDIR)/build/eco1/cases > $(CURDIR)/build/eco1/cases.log
+	diff -r -x README.rst build/eco1/cases $(ECO_SRC)/tests/cases > /dev/null \
+	  || (echo "the patched cases differ from a fresh generation"; exit 1)
+	@echo "patched cases equal a fresh generation"
 
 # ============================================================================
 # Scan shift and reset checks
@@ -361,17 +381,20 @@ ci: | build
 # Both take the placed netlist, and the routed one with
 # CHECK_NETLIST=build/final/tdmr.v.
 CHECK_NETLIST ?= $(FLOW)/placed.v
+CHECK_RTL     ?= rtl
+CHECK_DESIGN  ?= design.json
+CHECK_WORK    ?= $(BUILD)/verif
 
 .PHONY: scan-shift xcheck
 
 scan-shift: | build
-	python3 scripts/scan_shift.py --simulator '$(CHECK_SIM_GATES)' --work $(BUILD)/verif/scan-shift $(CHECK_NETLIST)
+	python3 scripts/scan_shift.py --simulator '$(CHECK_SIM_GATES)' --work $(CHECK_WORK)/scan-shift $(CHECK_NETLIST)
 
 # The RTL and the netlist from power-up. Both run, and either failing fails.
 xcheck: | build
 	@status=0; \
-	python3 scripts/xcheck.py --simulator '$(CHECK_SIM)' --work $(BUILD)/verif/xcheck-rtl rtl || status=1; \
-	python3 scripts/xcheck.py --simulator '$(CHECK_SIM_GATES)' --work $(BUILD)/verif/xcheck-netlist $(CHECK_NETLIST) || status=1; \
+	python3 scripts/xcheck.py --simulator '$(CHECK_SIM)' --work $(CHECK_WORK)/xcheck-rtl --design $(CHECK_DESIGN) $(CHECK_RTL) || status=1; \
+	python3 scripts/xcheck.py --simulator '$(CHECK_SIM_GATES)' --work $(CHECK_WORK)/xcheck-netlist $(CHECK_NETLIST) || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -400,22 +423,24 @@ clean-flow:
 # Targets that sign-off does not measure, on the routed layout in
 # build/final once it exists and on the placed one until then. TARGETS_ARGS
 # passes options to the driver, such as --stage placed or --only slvt_share.
-TARGETS_DIR := $(BUILD)/targets
+TARGETS_DIR   ?= $(BUILD)/targets
+TARGETS_GRADE ?= $(GRADE)
 
 .PHONY: targets
 targets: | build
 	@mkdir -p $(TARGETS_DIR)
 	OPENROAD="$(OPENROAD)" TARGETS_SIM="$(TARGETS_SIM)" TARGETS_SIM_WINDOW='$(TARGETS_SIM_WINDOW)' \
-	  python3 scripts/targets.py --grade '$(GRADE)' --work $(TARGETS_DIR) --report $(TARGETS_DIR)/report.txt $(TARGETS_ARGS)
+	  python3 scripts/targets.py --grade '$(TARGETS_GRADE)' --work $(TARGETS_DIR) --report $(TARGETS_DIR)/report.txt $(TARGETS_ARGS)
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-.PHONY: signoff signoff-grade
+.PHONY: signoff signoff-grade signoff-eco
 
-# Both grades from the sources to GDS, the sign-off command and the
-# project's own checks. All of them run, and any failure fails the target.
+# Both grades from the sources to GDS, then the ECO level of each on its
+# released layout, with the sign-off command and the project's own checks.
+# All of them run, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS ?=
 
@@ -423,6 +448,8 @@ signoff: | build
 	@status=0; \
 	$(MAKE) signoff-grade GRADE= || status=1; \
 	$(MAKE) signoff-grade GRADE=1ghz || status=1; \
+	$(MAKE) signoff-eco GRADE= || status=1; \
+	$(MAKE) signoff-eco GRADE=1ghz || status=1; \
 	exit $$status
 
 # One grade, the one that GRADE names
@@ -435,7 +462,23 @@ signoff-grade: | build
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
-# A release run: the whole sign-off of both grades, then the release bars
+# The ECO level of the grade that GRADE names, with its own checks on the
+# ECO's netlist, patched RTL and views. The released level's views are the
+# reference of the hand-off LEF's pins and outline.
+ECO_LEVEL := $(if $(GRADE),$(GRADE)_eco1,eco1)
+
+signoff-eco: | build
+	$(MAKE) eco1
+	@status=0; \
+	signoff run signoff/$(ECO_NAME).toml -j 8 --out $(ECO)/signoff/$(ECO_NAME) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(ECO)/final/tdmr.v CHECK_RTL=$(ECO_SRC)/rtl \
+	  CHECK_DESIGN=design$(if $(GRADE),_$(GRADE))_eco1.json CHECK_WORK=$(ECO)/verif || status=1; \
+	$(MAKE) targets TARGETS_GRADE=$(ECO_LEVEL) TARGETS_DIR=$(ECO)/targets || status=1; \
+	$(MAKE) check-views VIEWS_WORK=$(ECO)/views_check VIEWS_ARGS="--handoff $(ECO)/handoff --final $(ECO)/final \
+	  --constraints $(ECO_CONSTRAINT_DIR) --reference-lef $(HANDOFF)/tdmr.lef" || status=1; \
+	exit $$status
+
+# A release run: the whole sign-off of the four levels, then the release bars
 # on the same builds, in folders of their own.
 .PHONY: release
 release: | build
@@ -443,6 +486,8 @@ release: | build
 	$(MAKE) signoff || status=1; \
 	signoff run signoff/tdmr.toml -j 8 --out build/signoff/release --release || status=1; \
 	signoff run signoff/tdmr_1ghz.toml -j 8 --out build/1ghz/signoff/release --release || status=1; \
+	signoff run signoff/tdmr_eco1.toml -j 8 --out build/eco1/signoff/release --release || status=1; \
+	signoff run signoff/tdmr_1ghz_eco1.toml -j 8 --out build/1ghz/eco1/signoff/release --release || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -457,14 +502,75 @@ release: | build
 check-views check-views-damage: PNR_THREADS := 4
 
 # The grade's pins and outline must equal the 850 MHz block's.
-VIEWS_ARGS := --handoff $(HANDOFF) --final $(FINAL) --constraints $(CONSTRAINT_DIR) \
+VIEWS_ARGS ?= --handoff $(HANDOFF) --final $(FINAL) --constraints $(CONSTRAINT_DIR) \
               $(if $(GRADE),--reference-lef build/handoff/tdmr.lef)
+VIEWS_WORK ?= $(BUILD)/views_check
 
 check-views: | build
-	python3 scripts/check_views.py --timer '$(PNR)' --work $(BUILD)/views_check $(VIEWS_ARGS)
+	python3 scripts/check_views.py --timer '$(PNR)' --work $(VIEWS_WORK) $(VIEWS_ARGS)
 
 check-views-damage: | build
-	python3 scripts/damage_views.py --timer '$(PNR)' --work $(BUILD)/views_check/damaged $(VIEWS_ARGS)
+	python3 scripts/damage_views.py --timer '$(PNR)' --work $(VIEWS_WORK)/damaged $(VIEWS_ARGS)
+
+# ============================================================================
+# Release 1.2: the saturation flags, as an ECO on each released layout
+# ============================================================================
+
+# The change stands as a patch on the frozen RTL, model, bench and cases,
+# applied to a copy that both grades share. Each grade's ECO level starts
+# from its own released routed database, rebuilt by the stages above, and
+# keeps its results in a folder of its own.
+ECO_PATCH          := eco/eco1.patch
+ECO_SRC            := build/eco1/src
+ECO                := $(BUILD)/eco1
+ECO_NAME           := $(NAME)_eco1
+ECO_CONSTRAINT_DIR := $(CONSTRAINT_DIR)/eco1
+ECO_CONSTRAINTS    := constraints/tdmr.tcl constraints/eco1.tcl $(ECO_CONSTRAINT_DIR)/func.sdc $(ECO_CONSTRAINT_DIR)/shift.sdc
+ECO_FROZEN         := $(RTL) $(sort $(wildcard rtl/macros/*.sv model/*.py tb/*.sv tb/*.rst tests/*.py)) \
+                      $(sort $(shell find tests/cases -type f 2>/dev/null))
+
+.PHONY: eco1-src eco1-synth eco1-start
+
+eco1-src: $(ECO_SRC)/applied
+
+$(STAMPS)/eco1-src.sha: FORCE | build
+	$(call hash,eco1-src,$(ECO_PATCH) $(ECO_FROZEN))
+
+# build/eco1/src holds rtl/, model/, tb/ and tests/ as patched
+$(ECO_SRC)/applied: $(STAMPS)/eco1-src.sha
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/$(ECO_PATCH)
+	@touch $@
+
+# The patched RTL, synthesized as the released RTL was
+eco1-synth: $(ECO)/synth/tdmr.v
+
+$(STAMPS)/eco1-synth.sha: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(STAMPS); echo "SYNTH_AIM $(SYNTH_AIM)" > $(STAMPS)/eco1-synth.options.new.$$$$; \
+	  cmp -s $(STAMPS)/eco1-synth.options.new.$$$$ $(STAMPS)/eco1-synth.options && rm -f $(STAMPS)/eco1-synth.options.new.$$$$ \
+	  || mv $(STAMPS)/eco1-synth.options.new.$$$$ $(STAMPS)/eco1-synth.options
+	$(call hash,eco1-synth,$(ECO_SRC)/rtl/*.sv $(ECO_CONSTRAINTS) tools/synth.tcl tools/tools.mk flow/settings.tcl $(STAMPS)/eco1-synth.options)
+
+$(ECO)/synth/tdmr.v: $(STAMPS)/eco1-synth.sha
+	@mkdir -p $(ECO)/synth
+	$(SYNTH) $(ECO)/synth $(ECO_CONSTRAINT_DIR)/func.sdc $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) > $(ECO)/synth.log 2>&1 \
+	  || (tail -n 20 $(ECO)/synth.log; exit 1)
+	@$(call SYNTH_SUMMARY,$(ECO)/synth.log)
+
+# The start: the rebuilt released views must equal those of the release
+# 1.1 record, byte for byte, before the ECO touches the database.
+eco1-start: $(ECO)/start.pass
+
+$(ECO)/start.pass: $(HANDOFF)/tdmr_ff.lib $(HANDOFF)/tdmr.gds scripts/eco_start.py runs/release-1.1.rst
+	@rm -f $@
+	@mkdir -p $(ECO)
+	python3 scripts/eco_start.py --record runs/release-1.1.rst --handoff $(HANDOFF)
+	@touch $@
+
+# The ECO stage itself
+-include flow/eco1.mk
 
 # ============================================================================
 # Hold repair and worst paths

@@ -450,8 +450,10 @@ def func_constraints(args):
     folder = os.path.join(args.work, "constraints")
     shutil.rmtree(folder, ignore_errors=True)
     mode = os.path.normpath(os.path.join(folder, place, "func.sdc"))
-    for source, copy in ((os.path.join(args.constraints, "func.sdc"), mode),
-                         (os.path.join(shared, "tdmr.tcl"), os.path.join(folder, "tdmr.tcl"))):
+    pairs = [(os.path.join(args.constraints, "func.sdc"), mode)]
+    pairs += [(os.path.join(shared, name), os.path.join(folder, name))
+              for name in sorted(os.listdir(shared)) if name.endswith(".tcl")]
+    for source, copy in pairs:
         lines = read(source).splitlines(keepends=True)
         os.makedirs(os.path.dirname(copy), exist_ok=True)
         with open(copy, "w") as handle:

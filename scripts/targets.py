@@ -33,6 +33,20 @@ GRADES = {
     "1ghz": {"build": "build/1ghz", "constraints": "constraints/1ghz", "design": "design_1ghz.json",
              "period_ns": "1.0", "throughput_min": 2.0, "utilization_target": False},
 }
+
+# The ECO levels of release 1.2 keep their grade's floorplan, so the
+# utilization is the start's and the chains are traced on the final layout.
+# Their bench reads the patched cases.
+for _grade, _build in (("", "build"), ("1ghz", "build/1ghz")):
+    GRADES[f"{_grade}_eco1".lstrip("_")] = dict(
+        GRADES[_grade],
+        build=f"{_build}/eco1",
+        constraints=f"{GRADES[_grade]['constraints']}/eco1",
+        design=GRADES[_grade]["design"].replace(".json", "_eco1.json"),
+        floorplan=f"{_build}/flow/floorplan.def",
+        placed=f"{_build}/eco1/final/tdmr.def",
+        plusargs=["+cases=build/eco1/src/tests/cases"],
+    )
 GRADE = GRADES[""]
 BUILD = os.path.join(ROOT, GRADE["build"])
 
@@ -146,8 +160,9 @@ class Database:
             self.def_file = arguments.def_file or os.path.join(flow, "placed.def")
             self.netlist = arguments.netlist or os.path.join(flow, "placed.v")
             self.spef = arguments.spef or ""
-        self.floorplan = arguments.floorplan or os.path.join(flow, "floorplan.def")
-        self.placed = arguments.placed or os.path.join(flow, "placed.def")
+        start = {key: os.path.join(ROOT, GRADE[key]) for key in ("floorplan", "placed") if key in GRADE}
+        self.floorplan = arguments.floorplan or start.get("floorplan") or os.path.join(flow, "floorplan.def")
+        self.placed = arguments.placed or start.get("placed") or os.path.join(flow, "placed.def")
         self.parsed = None
         self.lock = threading.Lock()
 
@@ -330,7 +345,7 @@ def simulate(database, work, arguments):
     simulator = shlex.split(tool("TARGETS_SIM"))
 
     # whole run for the windows and the verdict
-    workload = WORKLOAD + [f"+period_ns={GRADE['period_ns']}"]
+    workload = WORKLOAD + GRADE.get("plusargs", []) + [f"+period_ns={GRADE['period_ns']}"]
     text = run(simulator + sources + workload, os.path.join(work, "workload.log"), label="the simulator")
     if not re.search(r"^BENCH PASS$", text, flags=re.M):
         raise Unmeasured(f"the workload run on {relative(netlist)} does not pass, see {relative(work)}/workload.log")
@@ -518,7 +533,7 @@ def arguments_of():
     parser.add_argument("--saif-active", help="net activity of the active window, instead of a run")
     parser.add_argument("--saif-held", help="net activity of the held window, instead of a run")
     parser.add_argument("--only", help="comma-separated measures: " + ", ".join(MEASURES))
-    parser.add_argument("--grade", default="", choices=sorted(GRADES), help="speed grade: empty or 1ghz")
+    parser.add_argument("--grade", default="", choices=sorted(GRADES), help="speed grade: empty or 1ghz, or an ECO level: eco1, 1ghz_eco1")
     parser.add_argument("--work", help="work folder (default: the grade's build folder, targets)")
     parser.add_argument("--report")
     return parser.parse_args()

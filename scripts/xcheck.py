@@ -29,13 +29,13 @@ def macro_models(folder):
     return sorted(os.path.join(macros, name) for name in os.listdir(macros) if name.endswith(".sv"))
 
 
-def rtl_files(folder):
-    design = json.load(open(os.path.join(REPOSITORY, "design.json")))
+def rtl_files(folder, design_file):
+    design = json.load(open(os.path.join(REPOSITORY, design_file)))
     files = []
     for path in design["files"]:
-        if not path.startswith("rtl/"):
-            sys.exit(f"design file {path} lies outside rtl/")
-        files.append(os.path.join(folder, path[len("rtl/"):]))
+        if path != "rtl" and not path.startswith("rtl/") and "/rtl/" not in path:
+            sys.exit(f"design file {path} lies outside an rtl folder")
+        files.append(os.path.join(folder, path.rsplit("rtl/", 1)[1]))
     missing = [path for path in files if not os.path.isfile(path)]
     if missing:
         sys.exit(f"missing RTL: {' '.join(missing)}")
@@ -53,13 +53,14 @@ def main():
     parser.add_argument("source", help="RTL folder or netlist")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top}")
     parser.add_argument("--work", default=os.path.join(REPOSITORY, "build", "verif", "xcheck"))
+    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     arguments = parser.parse_args()
 
     source = os.path.abspath(arguments.source)
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
     if os.path.isdir(source):
-        files = rtl_files(source)
+        files = rtl_files(source, arguments.design)
     elif os.path.isfile(source):
         files = netlist_files(source, work)
     else:

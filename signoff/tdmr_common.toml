@@ -89,10 +89,3 @@ reason = "single-bit four-phase zone handshake, each bit through two flip-flops 
 scheme = "qualified"
 from   = ["u_zone.g_staging[*].staged"]
 reason = "the staging register is held from the last copied word until busy clears, and the channel loads it only on the apply edge, which follows from the synchronised request"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-[power]
-workload = "test=workload,seed=1,old_zone_last=1999"
