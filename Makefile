@@ -474,9 +474,20 @@ signoff-eco: | build
 	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(ECO)/final/tdmr.v CHECK_RTL=$(ECO_SRC)/rtl \
 	  CHECK_DESIGN=design$(if $(GRADE),_$(GRADE))_eco1.json CHECK_WORK=$(ECO)/verif || status=1; \
 	$(MAKE) targets TARGETS_GRADE=$(ECO_LEVEL) TARGETS_DIR=$(ECO)/targets || status=1; \
-	$(MAKE) check-views VIEWS_WORK=$(ECO)/views_check VIEWS_ARGS="--handoff $(ECO)/handoff --final $(ECO)/final \
-	  --constraints $(ECO_CONSTRAINT_DIR) --reference-lef $(HANDOFF)/tdmr.lef" || status=1; \
+	$(MAKE) eco1-check-views || status=1; \
 	exit $$status
+
+# The view checks on the ECO level's views, and the damage run on copies of
+# them
+ECO_VIEWS = VIEWS_WORK=$(ECO)/views_check VIEWS_ARGS="--handoff $(ECO)/handoff --final $(ECO)/final \
+            --constraints $(ECO_CONSTRAINT_DIR) --reference-lef $(HANDOFF)/tdmr.lef"
+
+.PHONY: eco1-check-views eco1-check-views-damage
+eco1-check-views: | build
+	$(MAKE) check-views $(ECO_VIEWS)
+
+eco1-check-views-damage: | build
+	$(MAKE) check-views-damage $(ECO_VIEWS)
 
 # A release run: the whole sign-off of the four levels, then the release bars
 # on the same builds, in folders of their own.
@@ -570,7 +581,23 @@ $(ECO)/start.pass: $(HANDOFF)/tdmr_ff.lib $(HANDOFF)/tdmr.gds scripts/eco_start.
 	@touch $@
 
 # The ECO stage itself
--include flow/eco1.mk
+include flow/eco1.mk
+
+# Eight further draws of the DRC check's windows on the ECO layout, as run
+# signoff-06 made on the 850 MHz release, each in a folder of its own.
+# DRC_DRAW_JOBS draws run side by side at four cores each.
+DRC_SEEDS     := 1 2 3 4 5 6 7 8
+DRC_DRAW_JOBS ?= 2
+
+.PHONY: eco1-drc-draws
+eco1-drc-draws: | build
+	@mkdir -p $(ECO)/drc
+	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_DRAW_JOBS) -I SEED sh -c \
+	  'signoff run signoff/$(ECO_NAME).toml --only drc -j 4 --seed SEED --out $(ECO)/drc/seed-SEED \
+	     > $(ECO)/drc/seed-SEED.log 2>&1; tail -n 1 $(ECO)/drc/seed-SEED.log | sed "s/^/seed SEED: /"'
+	@for seed in $(DRC_SEEDS); do grep -q '^PASS  drc' $(ECO)/drc/seed-$$seed.log \
+	  || { echo "seed $$seed: the DRC check did not pass"; exit 1; }; done
+
 
 # ============================================================================
 # Hold repair and worst paths

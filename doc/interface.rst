@@ -208,6 +208,8 @@ Address        Register     Bits Field             Access Reset        Function
 0x004          ``STATUS``   1    ``request``       R      0            zone request to the channel
 0x004          ``STATUS``   2    ``acknowledge``   R      from channel channel acknowledge, synchronised
 0x004          ``STATUS``   3    ``channel_reset`` R      from channel channel in reset, synchronised
+0x004          ``STATUS``   4    ``saturated_0``   R      from channel reader 0 equalizer saturated, synchronised (4.5)
+0x004          ``STATUS``   5    ``saturated_1``   R      from channel reader 1 equalizer saturated, synchronised (4.5)
 0x004          ``STATUS``   12:8 ``last_zone``     R      0            last accepted zone
 0x008          ``ZONE_CMD`` 4:0  ``zone``          R/W    0            zone to apply on write, last accepted on read
 0x800 to 0xFFF zone memory  31:0 half word         R/W    none         zone sets (section 4.3)
@@ -313,6 +315,47 @@ in step 4 for a held edge without limit. Steps 5 to 7 need no held edge.
 On the apply edge the channel loads the deskews, taps, gains and the 128
 expected values from the staged set. Every later edge uses the new set, at
 the pipeline stages given in the specification, sections 4.3 to 4.7.
+
+4.5 Saturation flags
+--------------------
+
+*New in release 1.2, at the ECO levels* ``tdmr_eco1`` *and*
+``tdmr_1ghz_eco1``\ *. The released levels* ``tdmr`` *and* ``tdmr_1ghz``
+*read bits 4 and 5 as zero; the* ``ID`` *register is the same at every
+level, so the chip's software knows the level from the chip.*
+
+``saturated_0`` and ``saturated_1`` tell firmware that reader 0's or reader
+1's equalizer output was clipped to -512 or 511 on at least one active edge
+since the last zone apply or channel reset. They are read-only, and the
+rules are these.
+
+============================= ==================================================================
+Event                         ``saturated_k``
+============================= ==================================================================
+active edge whose equalizer   set; the read shows it from the fourth ``clk_fab`` edge after the
+output of reader k saturates  channel edge, never before the third
+held edge, other than the     unchanged: a servo wedge, a defect or any hold leaves both bits
+apply                         as they were
+zone apply                    cleared in the apply edge. A read that returns ``busy`` at 0 after
+                              an accepted command, with no fabric reset since, shows no
+                              saturation from an edge before the apply. The first two active
+                              edges after the apply still carry the old set's products and may
+                              set a flag again
+channel reset                 cleared from the first reset edge; reads 0 until a set is applied
+                              again and has run three active edges
+fabric reset                  unchanged; transfers receive ERROR while it lasts, and the first
+                              read after it shows the channel's flags
+power-up, scan shift          unknown until the first channel reset
+write to ``STATUS``           ignored, with an OKAY response
+============================= ==================================================================
+
+To calibrate a zone's taps, firmware commands the zone (or the same zone
+again, which clears the flags), waits for ``busy`` at 0, lets the formatter
+feed the samples to be judged, and reads ``STATUS``. A flag seen within the
+first three active edges after the apply may come from the old set. The two
+bits, and bits 2 and 3, pass through synchronisers of their own, so one read
+near a change can show them apart; section 7.6 of the specification gives
+the bounds in ``clk_fab`` edges.
 
 5 Zone switch
 =============

@@ -47,7 +47,8 @@ workload = "test=workload,seed=1,old_zone_last=1999,cases=build/eco1/src/tests/c
 [frozen]
 start  = "build/1ghz/final/tdmr.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.2 is an ECO on the released layout: no start cell moves, and the ports, pins and outline stay"
+except = ["_64407_", "_64408_", "_64409_", "_64410_", "_64411_"]
+reason = "release 1.2 is an ECO on the released layout: no start cell moves, and the ports, pins and outline stay; the five cells excepted are the old read logic of STATUS bits 4 and 5, which the change leaves without a load, so the ECO removes them"
 
 # ----------------------------------------------------------------------------
 # Goals
