@@ -440,23 +440,30 @@ targets: | build
 
 # Both grades from the sources to GDS, then the ECO level of each on its
 # released layout, with the sign-off command and the project's own checks.
-# All of them run, and any failure fails the target.
+# The two grades run side by side, each with SIGNOFF_RUN_CORES cores for a
+# sign-off run, and the shared patched copy is made first. All of them
+# run, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed.
-SIGNOFF_FLAGS ?=
+SIGNOFF_FLAGS     ?=
+SIGNOFF_RUN_CORES ?= 8
 
 signoff: | build
-	@status=0; \
-	$(MAKE) signoff-grade GRADE= || status=1; \
-	$(MAKE) signoff-grade GRADE=1ghz || status=1; \
-	$(MAKE) signoff-eco GRADE= || status=1; \
-	$(MAKE) signoff-eco GRADE=1ghz || status=1; \
+	$(MAKE) eco1-src
+	$(MAKE) -j 2 signoff-chain-850 signoff-chain-1ghz SIGNOFF_RUN_CORES=7
+
+# Each grade's released level, then its ECO level
+.PHONY: signoff-chain-850 signoff-chain-1ghz
+signoff-chain-850 signoff-chain-1ghz: | build
+	@status=0; grade=$(if $(findstring 1ghz,$@),1ghz); \
+	$(MAKE) signoff-grade GRADE=$$grade || status=1; \
+	$(MAKE) signoff-eco GRADE=$$grade || status=1; \
 	exit $$status
 
 # One grade, the one that GRADE names
 signoff-grade: | build
 	$(MAKE) place layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(FINAL)/tdmr.v || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) check-views || status=1; \
@@ -470,7 +477,7 @@ ECO_LEVEL := $(if $(GRADE),$(GRADE)_eco1,eco1)
 signoff-eco: | build
 	$(MAKE) eco1
 	@status=0; \
-	signoff run signoff/$(ECO_NAME).toml -j 8 --out $(ECO)/signoff/$(ECO_NAME) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_RUN_CORES) --out $(ECO)/signoff/$(ECO_NAME) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(ECO)/final/tdmr.v CHECK_RTL=$(ECO_SRC)/rtl \
 	  CHECK_DESIGN=design$(if $(GRADE),_$(GRADE))_eco1.json CHECK_WORK=$(ECO)/verif || status=1; \
 	$(MAKE) targets TARGETS_GRADE=$(ECO_LEVEL) TARGETS_DIR=$(ECO)/targets || status=1; \
@@ -490,15 +497,20 @@ eco1-check-views-damage: | build
 	$(MAKE) check-views-damage $(ECO_VIEWS)
 
 # A release run: the whole sign-off of the four levels, then the release bars
-# on the same builds, in folders of their own.
-.PHONY: release
+# on the same builds, in folders of their own, a grade's two levels after
+# each other and the grades side by side.
+.PHONY: release release-850 release-1ghz
 release: | build
 	@status=0; \
 	$(MAKE) signoff || status=1; \
-	signoff run signoff/tdmr.toml -j 8 --out build/signoff/release --release || status=1; \
-	signoff run signoff/tdmr_1ghz.toml -j 8 --out build/1ghz/signoff/release --release || status=1; \
-	signoff run signoff/tdmr_eco1.toml -j 8 --out build/eco1/signoff/release --release || status=1; \
-	signoff run signoff/tdmr_1ghz_eco1.toml -j 8 --out build/1ghz/eco1/signoff/release --release || status=1; \
+	$(MAKE) -j 2 release-850 release-1ghz || status=1; \
+	exit $$status
+
+release-850 release-1ghz: | build
+	@status=0; grade=$(if $(findstring 1ghz,$@),1ghz); \
+	level=tdmr$${grade:+_$$grade}; build=build$${grade:+/$$grade}; \
+	signoff run signoff/$$level.toml -j 7 --out $$build/signoff/release --release || status=1; \
+	signoff run signoff/$${level}_eco1.toml -j 7 --out $$build/eco1/signoff/release --release || status=1; \
 	exit $$status
 
 # ============================================================================

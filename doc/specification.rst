@@ -23,7 +23,7 @@ AHB-Lite slave on the 400 MHz fabric clock.
 The block decides one bit per track per cycle, 1.7 Gb/s for the pair. Its
 size is set by the number of self-track equalizer taps per reader,
 ``SELF_TAPS``, which may lie between 6 and 12. The value chosen after the
-first synthesis is given in section 10.
+first synthesis is given in section 11.
 
 The planned size is about 38,500 standard cells after synthesis and scan
 insertion, and about 43,000 after layout, with five memory macros. The first
@@ -361,7 +361,7 @@ cycle per beat and low in every held cycle and in reset. While it is low,
 values. They are zero after reset.
 
 The beat of step m is registered at active edge m + L, where L is the
-decision latency given in section 10, so from active edge L on every active
+decision latency given in section 11, so from active edge L on every active
 edge registers one beat.
 
 4.9 Saturation flags
@@ -371,14 +371,14 @@ edge registers one beat.
 The levels* ``tdmr`` *and* ``tdmr_1ghz`` *have no flags and read them as
 zero.*
 
-Each reader k has a saturation flag F_k. F_k is set at an active edge at
+Each reader k has a saturation flag S_k. S_k is set at an active edge at
 which the equalizer output register of reader k takes a value that sat10
 changed, that is, when (acc_k[n] + 32) >>> 6 lies outside -512 to 511 for
-the y_k[n] registered at that edge (active edge n+3). Once set, F_k stays set
+the y_k[n] registered at that edge (active edge n+3). Once set, S_k stays set
 until it is cleared:
 
 * in the zone apply edge (section 5.3), whatever the equalizer output is;
-* in every edge of the channel reset, so that F_k is 0 from the first
+* in every edge of the channel reset, so that S_k is 0 from the first
   clearing edge until an active edge after the reset sets it.
 
 Both flags sit behind one clock gate of their own. Its enable is the gate
@@ -485,7 +485,7 @@ Samples that are still in the pipeline when a zone set is applied are
 processed with the new set after the hold is released. The formatter must
 therefore keep ``fmt_hold`` low after the last sample of the old zone for
 L + max(d_0, d_1) + 1 more samples, where L is the decision latency of
-section 10 and d the old zone's deskew, so that the last sample's beat has
+section 11 and d the old zone's deskew, so that the last sample's beat has
 left the ``sd_`` ports, and only then hold for the apply. The samples that it
 feeds during this run-out are decoded and then discarded by the formatter.
 
@@ -609,9 +609,9 @@ timed as a channel path (see ``constraints/``).
 7.6 Saturation flags in STATUS
 ------------------------------
 
-*New in release 1.2.* Each saturation flag F_k of section 4.9 reaches the
+*New in release 1.2.* Each saturation flag S_k of section 4.9 reaches the
 fabric side through a two-flop synchroniser of its own on ``clk_fab``, which
-takes no reset. ``STATUS`` bit 4 reads F_0 and bit 5 reads F_1 as the
+takes no reset. ``STATUS`` bit 4 reads S_0 and bit 5 reads S_1 as the
 second stage of its synchroniser gives it at the end of the read's address
 phase. The bits are read-only; a write to ``STATUS`` changes nothing.
 
@@ -655,8 +655,9 @@ firmware may rely on are these:
   nothing about the flags.
 * While the fabric reset is active, every transfer receives ERROR (section
   2.2), and a read returns no ``STATUS``. The synchronisers keep running, so
-  the first read after the fabric reset, in the first cycle that takes a
-  transfer, returns the flags as the bounds above give them. The fabric
+  the first read after the fabric reset, the one whose address phase ends
+  at the third rising edge of ``clk_fab`` after ``rst_fab_n`` rises (section
+  2.2), returns the flags as the bounds above give them. The fabric
   reset does not change the flags.
 * The channel reset clears both flags in its first clearing edge and keeps
   them clear until an active edge after the reset sets them. A read whose

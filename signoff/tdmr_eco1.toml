@@ -36,7 +36,7 @@ sdc  = ["constraints/eco1/shift.sdc"]
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload,seed=1,old_zone_last=1999,cases=build/eco1/src/tests/cases"
+workload = "test=workload,seed=1,old_zone_last=1999,cases=cases"
 
 # ----------------------------------------------------------------------------
 # The start
