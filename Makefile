@@ -482,12 +482,21 @@ signoff-eco: | build
 	  CHECK_DESIGN=design$(if $(GRADE),_$(GRADE))_eco1.json CHECK_WORK=$(ECO)/verif || status=1; \
 	$(MAKE) targets TARGETS_GRADE=$(ECO_LEVEL) TARGETS_DIR=$(ECO)/targets || status=1; \
 	$(MAKE) eco1-check-views || status=1; \
+	$(MAKE) eco1-picture || status=1; \
 	exit $$status
 
 # The view checks on the ECO level's views, and the damage run on copies of
 # them
 ECO_VIEWS = VIEWS_WORK=$(ECO)/views_check VIEWS_ARGS="--handoff $(ECO)/handoff --final $(ECO)/final \
             --constraints $(ECO_CONSTRAINT_DIR) --reference-lef $(HANDOFF)/tdmr.lef"
+
+# The port arcs of the ECO level's models against the released level's, for
+# the integration notes
+.PHONY: eco1-arcs
+eco1-arcs: | build
+	@for corner in ss ff; do echo "corner $$corner"; \
+	  python3 scripts/liberty_diff.py $(HANDOFF)/tdmr_$$corner.lib $(ECO)/handoff/tdmr_$$corner.lib \
+	    --alone 'ahb_hrdata[4]' 'ahb_hrdata[5]' || exit 1; done
 
 .PHONY: eco1-check-views eco1-check-views-damage
 eco1-check-views: | build
@@ -582,6 +591,11 @@ $(ECO)/synth/tdmr.v: $(STAMPS)/eco1-synth.sha
 	  || (tail -n 20 $(ECO)/synth.log; exit 1)
 	@$(call SYNTH_SUMMARY,$(ECO)/synth.log)
 
+# The patch's size in its synthesized netlist, which set the ECO's goals
+.PHONY: eco1-size
+eco1-size: $(ECO)/synth/tdmr.v $(FLOW)/synth/tdmr.v
+	cd scripts && python3 eco_size.py $(CURDIR)/$(ECO)/synth/tdmr.v $(CURDIR)/$(FLOW)/synth/tdmr.v
+
 # The start: the rebuilt released views must equal those of the release
 # 1.1 record, byte for byte, before the ECO touches the database.
 eco1-start: $(ECO)/start.pass
@@ -594,6 +608,16 @@ $(ECO)/start.pass: $(HANDOFF)/tdmr_ff.lib $(HANDOFF)/tdmr.gds scripts/eco_start.
 
 # The ECO stage itself
 include flow/eco1.mk
+
+# The ECO layout with the cells that it added, beside the release pictures
+.PHONY: eco1-picture
+eco1-picture: runs/layout$(PICTURE)-eco1.png
+
+runs/layout$(PICTURE)-eco1.png: $(ECO)/final/tdmr.def $(FLOW)/units.txt scripts/eco_image.py scripts/units_dump.tcl
+	UNITS_DB=$(ECO)/final/tdmr.odb UNITS_DUMP=$(ECO)/flow/units.txt $(PNR) scripts/units_dump.tcl > $(ECO)/flow/units.log 2>&1 \
+	  || (tail -n 20 $(ECO)/flow/units.log; exit 1)
+	cd scripts && python3 eco_image.py $(CURDIR)/$(FLOW)/units.txt $(CURDIR)/$(ECO)/flow/units.txt --image $(CURDIR)/$(ECO)/flow/layout.png
+	convert $(ECO)/flow/layout.png -colors 32 -define png:exclude-chunks=date,time $@
 
 # Eight further draws of the DRC check's windows on the ECO layout, as run
 # signoff-06 made on the 850 MHz release, each in a folder of its own.

@@ -106,3 +106,101 @@ the survivor addressing and its schedule, the decision latency against the
 384-step sample delay, the loop latency of 17 of 18 cycles, the throughput,
 the pin counts per edge, the port budgets, the path from the registered hold
 to the root clock gates, the equalizer tap sum or the held-power estimate.
+
+3 Release 1.2: the saturation flags
+===================================
+
+Before the patch of release 1.2 was completed, the change was reviewed from
+the specification (sections 4.9, 5.1, 7.2 and 7.6 as first written) and a
+description of the change (the set and clear rules, the clock gate and its
+enable, the two synchronisers and their constraints), by a review that had
+no part in the change and read nothing else. Its findings, and those that
+writing the bench from the specification raised (B1 to B4), are given in
+the following table with the fix and what covers each. The bench runs are
+those of the ECO levels, whose every ``STATUS`` read is judged against the
+reference model (bench description, section 3.1, in the patch).
+
+==== ======== ============================================== ============================================== ==============================
+Id   Severity Finding                                        Fix                                            Covered by
+==== ======== ============================================== ============================================== ==============================
+E1   error    The outputs registered at the first two active The specification says so (sections 4.9        ``+test=case +case=extremes``:
+              edges after an apply come from products of the and 7.6); the model follows section 4.4, and   a saturation in the edge
+              old set's taps, while the text said that the   the interface notes tell firmware to read      before the apply at step
+              first active edge after the apply used the new again after three active edges.                1609 and one in the edge
+              taps.                                                                                         after it, against the model
+
+E2   error    A flag set in the edge before an apply and     The bound is stated as a sample of the flag at Every ``STATUS`` read of every
+              cleared by it lasts one channel period, so     the second ``clk_fab`` edge before the end of  run, judged within that window
+              "old value up to edge 2, new from edge 4"      the read's address phase; such a pulse may be  (extremes, steps 1608 and
+              contradicts itself for such a pulse.           read once or not at all.                       1609)
+
+E3   gap      Bits 4 and 5, and bits 2 and 3, pass through   Stated in section 7.6: a read near a change    The bench judges each bit on
+              synchronisers of their own, so one read can    may show them apart, and only ``busy`` orders  its own window. Reconvergence
+              show them apart.                               the flags against the handshake.               is not judged by the crossing
+                                                                                                            check: not covered
+
+E4   gap      After a channel reset a request still high is  Section 7.6 gives the earliest set after the   Extremes: a channel reset in
+              applied again (section 2.2), and "the first    reset (fourth channel edge after the release)  traffic, clear from the fourth
+              read after the channel reset" had no           and the reads that are clear for certain.      fabric edge after the first
+              reference edge.                                                                               clearing edge, at the first
+                                                                                                            fabric edge after the rise
+                                                                                                            and in 40 reads after. A
+                                                                                                            re-apply of a pending request
+                                                                                                            with saturating taps after a
+                                                                                                            channel reset is not run
+
+E5   gap      ``busy`` = 0 says nothing about the flags      Section 7.6 limits the rule to an accepted     The rule is checked at every
+              after a refused command or a fabric reset      command with no fabric reset since; a refused  apply of every run. A fabric
+              during the handshake.                          command applies nothing.                       reset during a handshake with
+                                                                                                            a flag set is not run
+
+E6   gap      "Edge 6 or later" for ``busy`` was not         Section 7.6 derives it from the handshake and  The consequence (a read with
+              derived.                                       states the order that firmware needs.          ``busy`` = 0 shows clear
+                                                                                                            flags) at every apply; the
+                                                                                                            edge count is not visible at
+                                                                                                            the ports
+
+E7   gap      With no hold check on the first stage, the     Edges are counted at the flip-flops' clock     Sign-off crossings (no logic
+              clocks' insertion delays decide which edge is  pins, and the integration notes give the       before the first stage) and
+              edge 1 at the ports.                           insertion delays.                              constrained/exceptions on
+                                                                                                            the ECO levels. No timed
+                                                                                                            simulation with a phase
+                                                                                                            sweep was run
+
+E8   gap      After power-up and after scan shift the flags  Stated in sections 4.9 and the interface       Gate-level runs of the
+              and synchronisers are unknown until a channel  notes (section 4.5).                           sign-off from random starts;
+              reset.                                                                                        no check reads ``STATUS`` as
+                                                                                                            unknown before a reset
+
+E9   gap      Reset edges with the hold high open the gate,  The text excludes the channel reset from the   Extremes (clear in reset)
+              which "every other held edge" did not allow    held edges that keep the flags.
+              for.
+
+E10  note     ``ID`` does not tell an ECO level from a       The interface notes say that the chip gives    Not testable in the block
+              released one, and only an apply or a channel   the level, and that re-applying the same zone
+              reset clears the flags.                        clears the flags.
+
+E11  note     The synchronisers' bound must use each         One channel period of each grade               Sign-off sdc, constrained,
+              grade's period, no logic may sit before the    (``constraints/eco1.tcl``); the new gate's     exceptions, crossings and
+              first stage, and the new gate's enable must    enable is timed like the other gates.          slack on both ECO levels
+              meet its gating check.
+
+E12  note     The minimum of 8 ``clk_ch`` cycles for         Outside the change; not corrected in this      Open
+              ``rst_ch_n`` is below the sum that its row of  release.
+              section 2.2 gives (8.4 at 850 MHz, 9.5 at
+              1.0 GHz).
+
+B1   gap      F_k named both the flag and the loop's         The flags are S_k.                             Text
+              frequency register.
+
+B2   gap      Sections 1, 4.8 and 5.4 pointed to section 10  Section 11.                                    Text
+              for the decision latency, which release 1.1
+              had moved to section 11.
+
+B3   gap      In a simulation without delays edge 1 always   None in the design; the bench accepts either   A synchroniser of three
+              captures, so the upper bound cannot be tested  value at edge 3, as the specification allows.  stages passes every run: not
+              sharply.                                                                                      covered
+
+B4   note     The apply edge is not visible at the ports.    Reads during a handshake accept either value   Not covered beyond the
+                                                             until ``busy`` clears.                         ``busy`` rule
+==== ======== ============================================== ============================================== ==============================

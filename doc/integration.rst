@@ -383,3 +383,68 @@ with 0.11% of margin left on ``VSS``.
 A chip that places the grade must allow for the extra 8.1 mW of the whole
 block over the 850 MHz block.
 
+
+12 Release 1.2: the ECO levels
+==============================
+
+Release 1.2 adds the equalizer saturation flags, ``STATUS`` bits 4 and 5
+(interface notes, section 4.5; specification, sections 4.9 and 7.6), to
+both grades as a functional ECO on each released layout. The ECO levels are
+``tdmr_eco1`` (850 MHz) and ``tdmr_1ghz_eco1`` (1.0 GHz). Each keeps its
+grade's outline, pins, pin order, supply pins and every placed cell of the
+released layout, so it replaces the released block on the chip unchanged:
+no port, pin, address or existing register bit changes. Its views are
+written to ``build/eco1/handoff/`` and ``build/1ghz/eco1/handoff/`` with the
+names of section 2, and its constraints are ``constraints/eco1/`` and
+``constraints/1ghz/eco1/``, which add to the grade's constraints one
+maximum delay and one hold false path on the two new synchronisers.
+
+What changes for the chip:
+
+* Software sees two new read-only bits. The ``ID`` register is the same at
+  every level, so the chip's software knows from the chip which level it
+  has.
+* The timing models differ from the released ones in the AHB arcs, because
+  the new read logic adds loads to the address-phase inputs and the new
+  synchronisers hang on a ``clk_fab`` leaf of the tree. The changes at the
+  first point of each table (``make eco1-arcs``, ``scripts/liberty_diff.py``)
+  are given in the following table in ps; the arcs of every other port
+  move by less than 1 ps. Every port budget of section 6 still holds at
+  sign-off.
+
+============================================ ============================== ==============================
+Arcs                                         850 MHz, SS / FF               1.0 GHz, SS / FF
+============================================ ============================== ==============================
+``clk_fab`` to ``ahb_hrdata[4]`` and ``[5]`` +3.9 and +4.1 / +1.8 and +2.1  +4.8 and +5.1 / +2.2 and +2.3
+``clk_fab`` to the other ``ahb_hrdata`` bits -0.6 to +5.8 / -0.2 to +2.8    -1.1 to +3.0 / -0.5 to +1.3
+setup of ``ahb_haddr``, ``ahb_hwrite``,      -11.5 to +9.6 / -2.8 to +4.8   -1.7 to +15.2 / 0 to +7.5
+``ahb_hsize``, ``ahb_hsel``, ``ahb_htrans``,
+``ahb_hready``
+
+hold of the same inputs                      -7.8 to 0 / -5.0 to 0          -12.6 to 0 / -6.2 to 0
+setup and hold of ``ahb_hwdata``             -0.6 to +5.8 / -0.5 to +3.3    -1.1 to +4.8 / -0.6 to +3.0
+``clk_fab`` tree paths, minimum period and   up to +2.1 / +1.8              up to +7.9 / +4.1
+pulse width
+============================================ ============================== ==============================
+
+* The ECO added 107 cells at 850 MHz and 106 at 1.0 GHz, removed 5 and left
+  every other cell in place; its power and drop are within 0.1 mW and
+  0.01% of the released block's.
+
+The figures of the ECO levels, from release run release-1.2, are given in
+the following table beside their grades'.
+
+==================== ============== ============== ============== ==================
+Figure               ``tdmr``       ``tdmr_eco1``  ``tdmr_1ghz``  ``tdmr_1ghz_eco1``
+==================== ============== ============== ============== ==================
+setup slack, SS      +57.4 ps       +57.3 ps       +20.9 ps       +20.9 ps
+hold slack, FF       +9.8 ps        +9.6 ps        +11.6 ps       +11.6 ps
+cells after layout   41,971         42,073         43,946         44,047
+hold buffers         675            676            1,607          1,610
+power, workload, TT  43.26 mW       43.27 mW       51.35 mW       51.37 mW
+IR drop, VDD / VSS   2.31 / 2.44%   2.31 / 2.44%   2.73 / 2.89%   2.73 / 2.89%
+held-power ratio, TT 5.16%          5.20%          4.41%          4.44%
+SLVT share           0%             0%             8.82%          8.80%
+loop latency         17 cycles      17 cycles      17 cycles      17 cycles
+throughput           1.7007 Gb/s    1.7007 Gb/s    2.0000 Gb/s    2.0000 Gb/s
+==================== ============== ============== ============== ==================

@@ -803,7 +803,7 @@ a chain passes from one gate's subtree to another only at a group boundary.
 SDFH has only QN, so the chains invert.
 
 10 The 1.0 GHz grade
-===================
+====================
 
 The 1.0 GHz grade is the same block, cycle for cycle at every port, with
 ``clk_ch`` at 1.000 ns. It has the outline and the pins of the 850 MHz

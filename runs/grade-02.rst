@@ -2,9 +2,9 @@
 .. grade-02.rst : first layout of the 1.0 GHz grade
 .. ===========================================================================
 
-==========================================
+===========================================
 grade-02: first layout of the 1.0 GHz grade
-==========================================
+===========================================
 
 1 Run
 =====
