@@ -57,7 +57,13 @@ margin-01,2026-12-23,17f3555,signoff,0.0858,0.0,0.0103,0,0,6096.9,39849,trial E:
 signoff-06,2026-12-23,84d578f,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,clean make signoff after the flow changes: SIGNOFF PASS (28 checks; lock passed in the working checkout); same netlist DEF and views as release-1.0 but the GDS write times; DRC seeds 1 to 8 pass; 18 min 1 s
 grade-01,2026-12-23,c07edc3,final,-0.1260,-38.551,,,,,41971,release 1.0 layout timed at 1.0 ns (no new layout); 692 of 13428 endpoints fail; full-adder ripple in branch metrics equalizers timing loops and ACS; complex-gate depth in exchange and traceback; AFE ports pass
 grade-02,2026-12-23,6ddc403,signoff,0.0090,0.0,0.0115,0,0,6137.6,39350,first 1.0 GHz layout: synthesis at 1000 ps with SLVT; timing met at sign-off; DRC and LVS failed on the stream (SLVT cells undrawn) and passed after c07edc3; SLVT 16.44%; IR 2.89%; 1227 hold buffers
-grade-03,2026-12-23,cf3d352-dirty,final,0.0250,0.0,0.0117,,,,,trial C: aim 0.96, LVT hold repair, late port registers moved up the tree; sign-off timing checks pass; port registers 40.9 ps from the mean; trial B before it failed the clock check at 57.7 ps
+grade-03,2026-12-23,cf3d352-dirty,final,0.0250,0.0,0.0117,,,,,"trial C: aim 0.96, LVT hold repair, late port registers moved up the tree; sign-off timing checks pass; port registers 40.9 ps from the mean; trial B before it failed the clock check at 57.7 ps"
 grade-03,2026-12-23,945cbee,final,0.0209,0.0,0.0116,,,,,trial D adopted: C with the 850 MHz pins; LEF pins equal the 850 MHz LEF; sign-off timing checks pass; SLVT 8.82%; 1607 hold buffers
 release-1.1,2026-12-23,9fbcd13,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,850 MHz block of release 1.1 from a clean checkout: SIGNOFF PASS (28 checks with the record written; 29 with --release); own checks pass; layout netlist and LEF equal to release 1.0
 release-1.1,2026-12-23,9fbcd13,signoff,0.0209,0.0,0.0116,0,0,6215.9,39926,1.0 GHz grade of release 1.1 from a clean checkout: SIGNOFF PASS (28 checks with the record written; 29 with --release); own checks pass; SLVT 8.82%; IR 2.89%; held power 4.41%; 1607 hold buffers
+eco1-01,2026-12-23,cd5500e-dirty,signoff,0.0573,0.0,0.0096,0,0,6006.7,38510,first ECO on the 850 MHz release layout: 107 cells added and 5 removed; 211 nets rerouted; 0 DRC after detailed route; 27 checks passed; frozen failed on the 5 dead cells until they were excepted; power and ir named the workload with its full case folder; record had no row
+eco1-01,2026-12-23,cd5500e-dirty,signoff,0.0209,0.0,0.0116,0,0,6226.1,39744,first ECO on the 1.0 GHz release layout: 106 cells added and 5 removed; 219 nets rerouted; 0 DRC after detailed route; 27 checks passed; the same three faults as at 850 MHz
+release-1.2,2026-12-24,6249152,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,850 MHz block in release 1.2 from a clean checkout: SIGNOFF PASS (28 checks with the record; release bars below); own checks pass; views equal to release 1.1
+release-1.2,2026-12-24,6249152,signoff,0.0209,0.0,0.0116,0,0,6215.9,39926,1.0 GHz grade in release 1.2 from a clean checkout: SIGNOFF PASS (28 checks with the record); own checks pass; views equal to release 1.1
+release-1.2,2026-12-24,6249152,signoff,0.0573,0.0,0.0096,0,0,6006.7,38510,ECO level tdmr_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 107 cells added; 5 removed; 211 nets rerouted; 1 hold buffer; IR 2.44%; own checks pass
+release-1.2,2026-12-24,6249152,signoff,0.0209,0.0,0.0116,0,0,6226.1,39744,ECO level tdmr_1ghz_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 106 cells added; 5 removed; 219 nets rerouted; 3 hold buffers; IR 2.89%; own checks pass

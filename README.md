@@ -14,19 +14,61 @@ sends the final decisions with their equalized samples to the soft detector.
 Zone sets are loaded over AHB-Lite on a 400 MHz fabric clock. The block has
 about 38,500 cells after synthesis, 42,000 after layout, and five SRAM
 macros. A 1.0 GHz grade of the same block, with the same function, outline
-and pins, is built beside it from the same RTL.
+and pins, is built beside it from the same RTL. Release 1.2 adds two
+equalizer saturation flags to both grades as a functional ECO on each
+released layout: the ECO levels `tdmr_eco1` and `tdmr_1ghz_eco1`.
 
 ![tdmr layout](runs/layout.png)
 
-**Status: both grades signed off and released as 1.1.** The release run
-built commit `9fbcd13` from a clean checkout into an empty build folder
+**Status: four levels signed off, released as 1.2.** The release run
+built commit `6249152` from a clean checkout into an empty build folder
 with `make release SIGNOFF_FLAGS=--record`: SIGNOFF PASS for `tdmr` (850
-MHz) and for `tdmr_1ghz` (1.0 GHz), 28 checks each with the record
-written, the project's own scan shift, reset, target and hand-off view
-checks passed for both, and the release bars then gave SIGNOFF PASS with
-29 checks for each grade (run release-1.1, `runs/release-1.1.rst`). The
-figures below come from that run. The RTL is frozen at commit `cb97d33`
-(2026-12-23), and both grades are built from it.
+MHz), `tdmr_1ghz` (1.0 GHz), `tdmr_eco1` and `tdmr_1ghz_eco1` (the ECO
+levels of release 1.2), the project's own scan shift, reset, target and
+hand-off view checks passed for each, and the release bars then gave
+SIGNOFF PASS for each level (run release-1.2, `runs/release-1.2.rst`).
+The figures below come from that run. The RTL of the released levels is
+frozen at commit `cb97d33` (2026-12-23); the ECO levels are built from it
+with the patch `eco/eco1.patch`.
+
+## Release 1.2
+
+Release 1.2 was built from commit `6249152` and checked by run
+release-1.2, which gives the verdict lines of the four levels, the figures,
+the run times and the SHA-256 of every hand-off view. The tag
+`release-1.2` marks the commit that adds the run's record
+(`runs/signoff.csv`) and documents; the commits after `6249152` change
+only `runs/`, `doc/`, this README, the CI's package list, and make targets
+with their scripts that draw or compare the views (`eco1-picture`,
+`eco1-arcs`, `eco1-size`; `make signoff` now also draws the ECO
+picture), so no build or check step of the release differs. It adds `STATUS`
+bits 4 and 5, set when an equalizer output saturates and cleared by a zone
+apply or the channel reset (specification, sections 4.9 and 7.6; interface
+notes, section 4.5). The change stands as a patch on the frozen RTL,
+model, bench and cases, which make applies to a copy in `build/eco1/src`.
+Each ECO level starts from its grade's released routed database, rebuilt
+and checked against the SHA-256 of run release-1.1, and `make eco1`
+(`make GRADE=1ghz eco1`) brings in the fan-in cones of the new and changed
+registers, removes the five cells that the change leaves dead, places the
+new cells in free sites with every start cell locked, stitches the new
+scan flip-flops into the nearest chains, hangs them on the clock trees,
+repairs the new paths and reroutes only the touched nets. The ports,
+pins, pin order, outline and every start cell stay, as the sign-off
+command's frozen check finds. The released levels keep their views byte
+for byte. `doc/integration.rst`, section 12, gives what changes for the
+chip, and the records are runs eco1-01, eco1-02 and release-1.2.
+
+| Figure (run release-1.2) | `tdmr` | `tdmr_eco1` | `tdmr_1ghz` | `tdmr_1ghz_eco1` |
+|---|---|---|---|---|
+| Setup slack, SS | +57.4 ps | +57.3 ps | +20.9 ps | +20.9 ps |
+| Hold slack, FF | +9.8 ps | +9.6 ps | +11.6 ps | +11.6 ps |
+| Cells added / removed by the ECO | - | 107 / 5 (goals 159 / 40) | - | 106 / 5 (goals 155 / 42) |
+| Nets rerouted | - | 211 (goal 318) | - | 219 (goal 309) |
+| Hold buffers | 675 | 676 | 1,607 | 1,610 |
+| IR drop, VDD / VSS | 2.31 / 2.44% | 2.31 / 2.44% | 2.73 / 2.89% | 2.73 / 2.89% |
+| Power, workload at TT | 43.26 mW | 43.27 mW | 51.35 mW | 51.37 mW |
+
+![tdmr_eco1 layout, the cells that the ECO added in red](runs/layout-eco1.png)
 
 ## Release 1.1
 
@@ -60,7 +102,10 @@ pins for the grade.
 ## Targets and measured results
 
 The targets of the specification and the results measured on the
-signed-off layouts are given below, all from run release-1.1.
+signed-off layouts of the released levels are given below, all from run
+release-1.1 and equal in run release-1.2. Every target holds for the ECO
+level of each grade as well; their figures stand beside their grades' in
+the table of section Release 1.2, and in run release-1.2.
 
 | Target | 850 MHz: required | 850 MHz: measured | 1.0 GHz: required | 1.0 GHz: measured |
 |---|---|---|---|---|
@@ -94,9 +139,12 @@ and the worst drop of each rail lies at a memory supply pin.
 Closed: the specification and review table, the reference model, the
 full-size RTL, the testbench with its eleven runs, constraints by mode and
 grade, the flow from synthesis to GDS and hand-off views with their checks
-for both grades, the sign-off run and the project's own checks. The
-outline and, for the 1.0 GHz grade, the pins are fixed in the flow, so
-that a netlist moves the utilization and not the die or the pins.
+for both grades, the sign-off run and the project's own checks; for
+release 1.2 the specification of the flags, their review, the patch with
+its model, cases and bench, the ECO stage for both grades, the ECO levels'
+sign-off, own checks and views. The outline and, for the 1.0 GHz grade,
+the pins are fixed in the flow, so that a netlist moves the utilization
+and not the die or the pins.
 
 Open or weak, none of which fails a check:
 
@@ -105,9 +153,10 @@ Open or weak, none of which fails a check:
   a proof.
 - DRC is sampled by the sign-off command on 36 of 154 windows, and the
   memories are black boxes in DRC and LVS. Eight more draws of windows
-  (seeds 1 to 8) passed on the 850 MHz layout (run signoff-06); the
-  command does not print which windows they took, so the whole die is not
-  known to be covered. No extra draws were run on the 1.0 GHz layout.
+  (seeds 1 to 8) passed on the 850 MHz release layout (run signoff-06) and
+  on each ECO layout (run eco1-02); the command does not print which
+  windows they took, so the whole die is not known to be covered. No
+  extra draws were run on the released 1.0 GHz layout itself.
 - The logic is not fenced or guided into regions: a west fence cost 21%
   wire length for no slack (run place-02), net weights and a moved zone
   memory gained nothing, and a guide region acts as a fence (run
@@ -122,11 +171,25 @@ Open or weak, none of which fails a check:
   block, most of the difference on the memories' write data (run
   release-1.1, section 3). In both grades the zone memory's write data
   from `ahb_hwdata` (minimum input delay of zero) keeps about 160 to 200.
+  The ECO freezes the tree, so this stays for a later job.
 - The 1.0 GHz grade's IR drop on `VSS` is 2.89% against the 3% limit, at
   a survivor memory's supply pin, with the memory power counted as
-  described above.
-- The damage run of the view checks (`make check-views-damage`) was made
-  on the 850 MHz views only.
+  described above; its ECO level reads the same.
+- Release 1.2: the bench accepts either value of a flag at the third
+  fabric edge after a change, as the specification allows, so a
+  synchroniser of three stages passes every run; the crossing check does
+  not judge reconvergence of the flags with the other `STATUS` bits; a
+  re-apply of a pending request after a channel reset with saturating
+  taps, and a fabric reset during a handshake with a flag set, are not
+  run; no timed simulation sweeps the clocks' phase (review table,
+  section 3: E3 to E8, B3). The minimum channel reset length of the
+  specification is below the sum that its own table gives (E12), which
+  this release leaves as it is.
+- Release 1.2: at 850 MHz the ECO's worst hold path is a start path,
+  +9.6 ps against +9.8 ps before, because the synchronisers joined its
+  clock leaf; the cone copies keep the patched netlist's cell sizes, so two
+  BUFx24 drive a few loads each; the router also rewired 10 and 17 nets
+  that the ECO did not touch (run eco1-01).
 
 ## Repository
 
@@ -137,10 +200,11 @@ Open or weak, none of which fails a check:
 | `model/` | bit-exact Python reference model |
 | `tests/` | case generator and generated cases |
 | `tb/` | self-checking testbench |
-| `constraints/` | SDC of the `func` and `shift` modes; `constraints/1ghz/` those of the 1.0 GHz grade |
+| `constraints/` | SDC of the `func` and `shift` modes; `constraints/1ghz/` those of the 1.0 GHz grade; `eco1/` folders those of the ECO levels |
+| `eco/` | the patch of release 1.2 on the frozen RTL, model, bench and cases |
 | `flow/` | layout stages (floorplan, grid, scan, placement, clock tree, routing, GDS, views) |
 | `scripts/` | own checks of the floorplan, scan, targets and hand-off views; reports by unit, hold class and clock |
-| `signoff/` | sign-off configurations and locked limits of both grades |
+| `signoff/` | sign-off configurations and locked limits of both grades, and the ECO levels' configurations |
 | `runs/` | runs table and records |
 | `tools/` | synthesis script and command lines of the tools |
 
@@ -150,15 +214,20 @@ The tools that the project needs are the sign-off command `signoff`, the
 synthesis, layout, simulation and equivalence tools listed in
 `tools/README.rst`, OpenROAD, Verilator, KLayout and Python 3.11.
 
-    make ci        # the test command: model, bench of both grades, coverage, mutants, flow through placement, checks
-    make signoff   # both grades: every stage to GDS and hand-off views, the sign-off command and the own checks
-    make release   # make signoff, then the sign-off command's release bars for both grades
+    make ci        # the test command: model, bench of both grades and both ECO levels, coverage, mutants, flow through placement, checks
+    make signoff   # four levels: every stage to GDS and hand-off views, the ECO on each, the sign-off command and the own checks
+    make release   # make signoff, then the sign-off command's release bars for the four levels
 
 `GRADE=1ghz` selects the 1.0 GHz grade for any stage target (for example
-`make GRADE=1ghz final`); it builds in `build/1ghz/`.
+`make GRADE=1ghz final`); it builds in `build/1ghz/`. `make eco1` runs
+the ECO of release 1.2 on the grade's released layout, building that
+first if it is missing, into `build/eco1/` (`build/1ghz/eco1/`);
+`eco1-check-views`, `eco1-check-views-damage`, `eco1-drc-draws`,
+`eco1-arcs`, `eco1-size` and `eco1-picture` check and describe it.
 
 The hand-off views (GDS, LEF, SS and FF Liberty, scan-inserted netlist,
 SPEF and the SDC of both modes) are written to `build/handoff/`, and those
-of the 1.0 GHz grade to `build/1ghz/handoff/`; see
+of the 1.0 GHz grade to `build/1ghz/handoff/`, and those of the ECO levels
+to `build/eco1/handoff/` and `build/1ghz/eco1/handoff/`; see
 `doc/integration.rst`. `build/` is a link to a build folder outside the
 checkout, made by hand; CI makes a plain folder.
