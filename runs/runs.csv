@@ -67,3 +67,4 @@ release-1.2,2026-12-24,6249152,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,850 MH
 release-1.2,2026-12-24,6249152,signoff,0.0209,0.0,0.0116,0,0,6215.9,39926,1.0 GHz grade in release 1.2 from a clean checkout: SIGNOFF PASS (28 checks with the record); own checks pass; views equal to release 1.1
 release-1.2,2026-12-24,6249152,signoff,0.0573,0.0,0.0096,0,0,6006.7,38510,ECO level tdmr_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 107 cells added; 5 removed; 211 nets rerouted; 1 hold buffer; IR 2.44%; own checks pass
 release-1.2,2026-12-24,6249152,signoff,0.0209,0.0,0.0116,0,0,6226.1,39744,ECO level tdmr_1ghz_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 106 cells added; 5 removed; 219 nets rerouted; 3 hold buffers; IR 2.89%; own checks pass
+eco1-02,2026-12-24,6249152,drc,,,,,0,,,eight further DRC draws (seeds 1 to 8) on each ECO layout: all pass with no judged marker; ECO adds 5 to 54 unjudged stock-rule markers a draw at 850 MHz; damage run of the view checks 9 of 9 at each grade
