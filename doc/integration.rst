@@ -186,14 +186,24 @@ slack at FF is +9.8 ps, on ``afe_sample1[2]``.
 Both resets are active low and asynchronous at the port. Each is synchronised
 by two flip-flops of its own clock and then acts as a synchronous reset, so
 its clock must run while it is low. The minimum low times are given in the
-following table.
+following table. *Corrected in release 1.2.1*: the minimum of ``rst_ch_n``
+was 8 cycles up to release 1.2, below the sum of what it must cover, and the
+chip's reset controller must now hold it for 9 cycles at 850 MHz and 10 at
+1.0 GHz.
 
-============= =========== ================ =======================================================
-Reset         Clock       Minimum low time After the reset
-============= =========== ================ =======================================================
-``rst_ch_n``  ``clk_ch``  8 cycles         the coefficients stay zero until a zone command
-``rst_fab_n`` ``clk_fab`` 4 cycles         an open zone command must be written again
-============= =========== ================ =======================================================
+============= =========== ========= ========= =======================================================
+Reset         Clock       850 MHz   1.0 GHz   After the reset
+============= =========== ========= ========= =======================================================
+``rst_ch_n``  ``clk_ch``  9 cycles  10 cycles the coefficients stay zero until a zone command
+``rst_fab_n`` ``clk_fab`` 4 cycles  4 cycles  an open zone command must be written again
+============= =========== ========= ========= =======================================================
+
+Each figure is the sum of one clearing edge, the crossing that the other
+domain must see (3 ``clk_fab`` cycles for the channel reset, 6.38 or 7.50
+``clk_ch`` cycles; 3 ``clk_ch`` cycles for the fabric reset, 1.41 or 1.20
+``clk_fab`` cycles) and one cycle for an uncertain first capture, rounded up
+(Meadowlark-TDMR specification, section 2.2). A controller that serves both
+grades can hold ``rst_ch_n`` for 10 cycles.
 
 After power-up both resets must be asserted. After that either reset can be
 asserted alone in any cycle, and the two can overlap or follow each other in

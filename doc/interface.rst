@@ -390,8 +390,11 @@ A refused command leaves the old set in force. Software then waits for
 
 Both resets are active low and asynchronous at the port, and each is
 synchronised in its own domain and then acts as a synchronous reset. Each
-needs its own clock running. The minimum low time is 8 ``clk_ch`` cycles for
-``rst_ch_n`` and 4 ``clk_fab`` cycles for ``rst_fab_n``. After power-up both
+needs its own clock running. The minimum low time of ``rst_ch_n`` is 9
+``clk_ch`` cycles at 850 MHz and 10 at 1.0 GHz, and that of ``rst_fab_n`` is 4
+``clk_fab`` cycles at both grades (corrected in release 1.2.1, which raised
+``rst_ch_n`` from 8 cycles; the Meadowlark-TDMR specification, section 2.2,
+gives the derivation). After power-up both
 resets must be asserted before the block is used. After that either reset can
 be asserted alone in any cycle, including in the middle of a zone handshake,
 and the two can overlap in any way or follow each other in either order.

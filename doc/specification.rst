@@ -67,23 +67,81 @@ A reset therefore needs its clock to run. The internal reset of a domain is
 asserted from the second rising edge of its clock after the port falls, and
 released at the second rising edge after the port rises.
 
-The minimum reset lengths below cover the synchroniser, one clearing edge and
-the handshake that each reset must clear.
+The minimum low time of each reset is given in the following table for each
+grade. *Corrected in release 1.2.1*: releases up to 1.2 gave 8 ``clk_ch``
+cycles for ``rst_ch_n``, which is below the sum derived below at both grades.
 
-============= ======================= ====================================================
-Reset         Minimum low time        What it must cover
-============= ======================= ====================================================
-``rst_ch_n``  8 ``clk_ch`` cycles     1 clearing edge, 3 ``clk_fab`` cycles (6.4
-                                      ``clk_ch`` cycles) so that the fabric side sees the
-                                      channel in reset, and 1 cycle for an uncertain
-                                      first capture
-``rst_fab_n`` 4 ``clk_fab`` cycles    1 clearing edge, the channel's view of the zone
-                                      request falling (3 ``clk_ch`` cycles), and 1 cycle
-                                      for an uncertain first capture
-============= ======================= ====================================================
+============= =========== ================== ==================
+Reset         Clock       850 MHz (1.176 ns) 1.0 GHz (1.0 ns)
+============= =========== ================== ==================
+``rst_ch_n``  ``clk_ch``  9 cycles           10 cycles
+``rst_fab_n`` ``clk_fab`` 4 cycles           4 cycles
+============= =========== ================== ==================
 
-The synchroniser delays a reset by two cycles but does not shorten it, so the
-synchroniser cycles are not part of the minimum low time.
+Each minimum is the sum of what the reset must cover, taken at the grade's
+periods (``clk_fab`` is 2.5 ns at both) and rounded up to whole cycles of
+the reset's own clock. The terms of ``rst_ch_n`` are given in the following
+table, in ``clk_ch`` cycles.
+
+=========================================================== ========== ==========
+Term                                                        850 MHz    1.0 GHz
+=========================================================== ========== ==========
+one clearing edge                                           1          1
+the ``channel_reset`` crossing: 3 ``clk_fab`` cycles, one   6.38       7.50
+that may miss the level and two synchroniser stages, so
+that ``STATUS`` bit 3 and the zone command rule of section
+7.4 see the reset before the channel leaves it
+one cycle for an uncertain first capture at the port        1          1
+sum                                                         8.38       9.50
+minimum                                                     9          10
+=========================================================== ========== ==========
+
+``STATUS`` bit 3 and the zone command rule follow the internal channel reset
+with the bounds of section 7.6. Counted from the channel edge that asserts
+the internal reset (the second rising edge after ``rst_ch_n`` falls), and
+from the one that releases it, a transfer whose address phase ends at the
+fourth ``clk_fab`` edge or later sees the new state, and one that ends at
+the second edge or earlier the old. At the minimum length every transfer
+that ends from edge 4 after the assert up to edge 2 after the release
+therefore sees the channel in reset.
+
+The other things that the channel reset clears fit inside that sum and add
+nothing to it:
+
+* Every pipeline and loop register is cleared in the one clearing edge,
+  because every hold gate is open in reset. The memories are not reset.
+* The zone acknowledge falls in the clearing edge, and the fabric side sees
+  it low through its own synchroniser within the same 3 ``clk_fab`` cycles.
+  A request that is still high is applied again after the reset.
+* The saturation flags (section 4.9) fall in the clearing edge and stay low
+  until at least the fourth channel edge after the release, so at the
+  minimum length the low level lasts more than 11 ns at either grade. Their
+  synchronisers need it only until the second ``clk_fab`` edge (5.0 ns) to
+  give the bounds of section 7.6.
+
+The terms of ``rst_fab_n`` are given in the following table, in ``clk_fab``
+cycles.
+
+=========================================================== ========== ==========
+Term                                                        850 MHz    1.0 GHz
+=========================================================== ========== ==========
+one clearing edge                                           1          1
+the channel sees the zone request fall: 3 ``clk_ch``        1.41       1.20
+cycles, one that may miss the level and two synchroniser
+stages
+one cycle for an uncertain first capture at the port        1          1
+sum                                                         3.41       3.20
+minimum                                                     4          4
+=========================================================== ========== ==========
+
+The AHB response flip-flops are defined two cycles after the synchronised
+fabric reset is asserted, inside the same sum. The fabric reset touches
+neither the acknowledge, ``channel_reset`` nor saturation-flag
+synchronisers, which keep running.
+
+The port synchronisers delay each reset by two cycles of its clock but do not
+shorten it, so their cycles are not part of a minimum low time. Only the
+uncertain first capture is.
 
 While the channel reset is active:
 
@@ -808,7 +866,10 @@ SDFH has only QN, so the chains invert.
 The 1.0 GHz grade is the same block, cycle for cycle at every port, with
 ``clk_ch`` at 1.000 ns. It has the outline and the pins of the 850 MHz
 block, so that it replaces it on the chip unchanged, and it is built from
-the same RTL by its own synthesis and layout (``make GRADE=1ghz``).
+the same RTL by its own synthesis and layout (``make GRADE=1ghz``). Only the
+minimum low time of ``rst_ch_n`` counts more cycles, 10 against 9, because
+the fabric side's three ``clk_fab`` cycles span more channel cycles
+(section 2.2).
 
 10.1 Budgets
 ------------
