@@ -55,3 +55,10 @@ export FLOW_CTS_OPTIONS := -max_skew 30
 CHECK_SIM_THREADS := 4
 CHECK_SIM         = poppy sim --threads $(CHECK_SIM_THREADS) --build-threads $(CHECK_SIM_THREADS) --seed 1 -f {files} --top {top}
 CHECK_SIM_GATES   = $(CHECK_SIM) -nospecify
+
+# Reset sweep: the bench built once into the folder $(1) by the simulator,
+# which takes Verilator's options, and the binary that each seed runs.
+SWEEP_BUILD_THREADS := 4
+SWEEP_BUILD         = poppy verilate --binary --timing -Wno-fatal -j $(SWEEP_BUILD_THREADS) \
+                      --top-module tdmr_tb -Mdir $(1)
+SWEEP_BINARY        = $(1)/Vtdmr_tb
