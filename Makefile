@@ -349,6 +349,7 @@ early: $(FLOW)/placed.odb
 # bench of the 1.0 GHz grade at its period, and for each ECO level the
 # patch applied, its bench, and its constraints on its synthesized netlist
 ci: | build
+	python3 scripts/reset_lengths.py --check
 	$(MAKE) model
 	signoff run signoff/tdmr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
 	signoff run signoff/tdmr_1ghz.toml --only lock,design,bench --out build/signoff/ci-1ghz -j $(SIGNOFF_CORES)
@@ -625,14 +626,24 @@ runs/layout$(PICTURE)-eco1.png: $(ECO)/final/tdmr.def $(FLOW)/units.txt scripts/
 DRC_SEEDS     := 1 2 3 4 5 6 7 8
 DRC_DRAW_JOBS ?= 2
 
-.PHONY: eco1-drc-draws
-eco1-drc-draws: | build
-	@mkdir -p $(ECO)/drc
+# $(call drc_draws,CONFIGURATION,FOLDER) runs the draws of one level.
+define drc_draws
+	@mkdir -p $(2)
 	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_DRAW_JOBS) -I SEED sh -c \
-	  'signoff run signoff/$(ECO_NAME).toml --only drc -j 4 --seed SEED --out $(ECO)/drc/seed-SEED \
-	     > $(ECO)/drc/seed-SEED.log 2>&1; tail -n 1 $(ECO)/drc/seed-SEED.log | sed "s/^/seed SEED: /"'
-	@for seed in $(DRC_SEEDS); do grep -q '^PASS  drc' $(ECO)/drc/seed-$$seed.log \
+	  'signoff run signoff/$(1).toml --only drc -j 4 --seed SEED --out $(2)/seed-SEED \
+	     > $(2)/seed-SEED.log 2>&1; tail -n 1 $(2)/seed-SEED.log | sed "s/^/seed SEED: /"'
+	@for seed in $(DRC_SEEDS); do grep -q '^PASS  drc' $(2)/seed-$$seed.log \
 	  || { echo "seed $$seed: the DRC check did not pass"; exit 1; }; done
+endef
+
+.PHONY: eco1-drc-draws drc-draws
+eco1-drc-draws: | build
+	$(call drc_draws,$(ECO_NAME),$(ECO)/drc)
+
+# The same draws on the grade's released layout (release 1.2.1 drew them on
+# the 1.0 GHz grade, which no earlier run had drawn).
+drc-draws: | build
+	$(call drc_draws,$(NAME),$(BUILD)/drc)
 
 
 # ============================================================================
@@ -681,3 +692,36 @@ clock-latency: $(FINAL)/tdmr.def | build
 	    $(PNR) scripts/clock_latency.tcl > $(HOLD)/latency_$${pair%%:*}.log 2>&1 || (tail -n 20 $(HOLD)/latency_$${pair%%:*}.log; exit 1); \
 	  grep -h '^ENTRY\|^LATENCY' $(HOLD)/latency_$${pair%%:*}.log; \
 	done
+
+# ============================================================================
+# Channel reset sweep
+# ============================================================================
+
+# Record runs outside sign-off: the handshake sweep with every channel reset
+# at the length of releases up to 1.2, and at each grade's corrected
+# minimum, from one seed for each start phase of clk_fab within the channel
+# period, at both grades.
+SWEEP_OUT   ?= build/reset_sweep
+SWEEP_JOBS  ?= 4
+SWEEP_BENCH := tb/tdmr_tb_pkg.sv tb/ahb_master.sv tb/channel_driver.sv tb/channel_checker.sv tb/tdmr_tb.sv
+SWEEP_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SWEEP_RUN    = python3 scripts/reset_sweep.py --binary $(call SWEEP_BINARY,$(SWEEP_OUT)/bench) --jobs $(SWEEP_JOBS)
+
+.PHONY: reset-sweep-bench reset-sweep-old reset-sweep-minimum
+
+reset-sweep-bench: | build
+	@mkdir -p $(SWEEP_OUT)
+	$(call SWEEP_BUILD,$(SWEEP_OUT)/bench) $(SWEEP_BENCH) $(RTL) $(sort $(wildcard rtl/macros/*.sv)) \
+	  -v $(SWEEP_CELLS) > $(SWEEP_OUT)/bench.log 2>&1 || (tail -n 20 $(SWEEP_OUT)/bench.log; exit 1)
+
+reset-sweep-old: reset-sweep-bench
+	@status=0; \
+	$(SWEEP_RUN) --period 1.176 --cycles 8 --out $(SWEEP_OUT)/old-850 || status=1; \
+	$(SWEEP_RUN) --period 1.0 --cycles 8 --out $(SWEEP_OUT)/old-1ghz || status=1; \
+	exit $$status
+
+reset-sweep-minimum: reset-sweep-bench
+	@status=0; \
+	$(SWEEP_RUN) --period 1.176 --out $(SWEEP_OUT)/minimum-850 || status=1; \
+	$(SWEEP_RUN) --period 1.0 --out $(SWEEP_OUT)/minimum-1ghz || status=1; \
+	exit $$status

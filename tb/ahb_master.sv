@@ -36,8 +36,9 @@ module ahb_master (
   int          ring_waits     [RING];
   longint      ring_addr_edge [RING];
 
-  int issue_index = 0;
-  int free_index  = 0;
+  int     issue_index = 0;
+  int     free_index  = 0;
+  longint pushed      = 0;
 
   // The response flops have no reset, so the idle bus is judged only after
   // the first fabric reset has run.
@@ -45,8 +46,19 @@ module ahb_master (
 
   longint edge_count = 0;
 
-  always @(posedge clk)
+  // times of the recent rising edges, by edge number
+  localparam int EDGE_RING = 4096;
+
+  realtime edge_time [EDGE_RING];
+
+  always @(posedge clk) begin
+    edge_time[int'((edge_count + 1) % EDGE_RING)] = $realtime;
     edge_count <= edge_count + 1;
+  end
+
+  function automatic realtime time_of_edge(input longint fabric_edge);
+    return edge_time[int'(fabric_edge % EDGE_RING)];
+  endfunction
 
   // --------------------------------------------------------------------------
   // Bus engine
@@ -163,6 +175,7 @@ module ahb_master (
     ring_waits[tag]     = 0;
     ring_addr_edge[tag] = -1;
     free_index = (free_index + 1) % RING;
+    pushed++;
   endtask
 
   task automatic push_idle(input int cycles);
@@ -170,6 +183,10 @@ module ahb_master (
     push(12'h000, 0, 0, 3'd2, tag);
     ring_idle[tag] = cycles;
   endtask
+
+  function automatic int queued();
+    return (free_index - issue_index + RING) % RING;
+  endfunction
 
   task automatic wait_done(input int tag);
     int limit;

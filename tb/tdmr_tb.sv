@@ -19,6 +19,10 @@ module tdmr_tb;
   logic rst_ch_n   = 0;
   logic rst_fab_n  = 0;
 
+  // minimum reset lengths of the grade, from the channel period
+  int channel_minimum = -1;
+  int fabric_minimum  = -1;
+
   logic [7:0]  afe_sample0;
   logic [7:0]  afe_sample1;
   logic [6:0]  afe_phase0;
@@ -324,6 +328,7 @@ module tdmr_tb;
 
   task automatic channel_reset(input int cycles);
     @(negedge clk_ch);
+    log_channel_reset($realtime, cycles);
     rst_ch_n = 0;
     repeat (cycles)
       @(negedge clk_ch);
@@ -355,12 +360,12 @@ module tdmr_tb;
     rst_fab_n = 0;
     fork
       begin
-        repeat (4)
+        repeat (fabric_minimum)
           @(negedge clk_fab);
         rst_fab_n = 1;
       end
       begin
-        repeat (8)
+        repeat (channel_minimum)
           @(negedge clk_ch);
         rst_ch_n = 1;
       end
@@ -456,6 +461,169 @@ module tdmr_tb;
     u_checker.phase_checks = 0;
     u_checker.beat_checks = 0;
   endtask
+
+  // ==========================================================================
+  // Channel reset seen from the fabric side
+  // ==========================================================================
+
+  // Fabric edges within this time of a channel edge may fall on either
+  // side of it. Times are compared half a picosecond apart, so that sums of
+  // whole picoseconds never tie.
+  localparam realtime CROSSING_SLACK = 0.005;
+  localparam realtime HALF_PS        = 0.0005;
+
+  // Background STATUS reads: one ends its address phase at every fabric
+  // edge while the bus is free. A probe transfer takes the place of one so
+  // that its address phase ends at the first fabric edge after a given time.
+  bit          poll_status   = 0;
+  realtime     probe_after   = -1.0;
+  logic [11:0] probe_address = ADDR_STATUS;
+  bit          probe_write   = 0;
+  logic [31:0] probe_data    = 0;
+  int          probe_tag     = -1;
+
+  always @(posedge clk_fab) begin
+    int      tag;
+    realtime edge_time;
+    edge_time = $realtime;
+    #0.1;
+    if (!run_over && u_ahb.queued() == 0) begin
+      if (probe_after >= 0.0 && edge_time + fab_period > probe_after + CROSSING_SLACK + HALF_PS) begin
+        u_ahb.push(probe_address, probe_write, probe_data, 3'd2, tag);
+        probe_tag = tag;
+        probe_after = -1.0;
+      end else if (poll_status)
+        u_ahb.push(ADDR_STATUS, 0, 0, 3'd2, tag);
+    end
+  end
+
+  // STATUS bit 3 and the zone command rule follow the internal channel
+  // reset through a synchroniser on clk_fab. Counted from the channel edge
+  // that asserts it (the second rising edge after rst_ch_n falls) and from
+  // the one that releases it, every transfer whose address phase ends from
+  // fabric edge 4 after the assert up to edge 2 after the release must see
+  // the reset. A fabric edge within CROSSING_SLACK of the channel edge is
+  // counted on the side that gives the shorter window.
+  localparam int RESET_LOG = 256;
+
+  realtime reset_assert  [RESET_LOG];
+  realtime reset_release [RESET_LOG];
+  bit      reset_counted [RESET_LOG];
+  int      resets_logged = 0;
+  int      resets_judged = 0;
+
+  // resets counted for the sweep's summary
+  bit sweep_count       = 0;
+  int crossing_trials   = 0;
+  int crossing_observed = 0;
+  int crossing_hidden   = 0;
+  int crossing_misses   = 0;
+
+  // last fall and rise of the fabric reset port, which refuses every read
+  realtime fabric_low_from = -1.0;
+  realtime fabric_low_to   = -1.0;
+
+  always @(rst_fab_n)
+    if (rst_fab_n === 1'b0)
+      fabric_low_from = $realtime;
+    else
+      fabric_low_to = $realtime;
+
+  function automatic void log_channel_reset(input realtime fall_time, input int cycles);
+    int slot;
+    slot = resets_logged % RESET_LOG;
+    reset_assert[slot] = fall_time + 1.5 * ch_period;
+    reset_release[slot] = fall_time + (real'(cycles) + 1.5) * ch_period;
+    reset_counted[slot] = sweep_count;
+    resets_logged++;
+  endfunction
+
+  // first fabric edge later than a time, searched back from the last edge
+  function automatic longint fabric_edge_after(input realtime when);
+    longint fabric_edge;
+    fabric_edge = u_ahb.edge_count;
+    while (fabric_edge > 1 && fabric_edge > u_ahb.edge_count - 1000 &&
+           u_ahb.time_of_edge(fabric_edge - 1) > when + HALF_PS)
+      fabric_edge--;
+    return fabric_edge;
+  endfunction
+
+  // A reset is missed when a transfer in its window shows no reset, or when
+  // every STATUS read around it shows bit 3 low. A fabric reset near it
+  // refuses the reads while the fabric side may see the reset, and the
+  // later reads may show it over, so then only the window is judged.
+  function automatic void judge_channel_reset(input int index);
+    int     slot;
+    longint seen_from;
+    longint seen_to;
+    longint must_from;
+    longint must_to;
+    int     reads;
+    int     shown;
+    bit     missed;
+    bit     hidden;
+
+    slot = index % RESET_LOG;
+    seen_from = fabric_edge_after(reset_assert[slot] - CROSSING_SLACK);
+    seen_to = fabric_edge_after(reset_release[slot] + CROSSING_SLACK) + 3;
+    must_from = fabric_edge_after(reset_assert[slot] + CROSSING_SLACK) + 3;
+    must_to = fabric_edge_after(reset_release[slot] - CROSSING_SLACK) + 1;
+    reads = 0;
+    shown = 0;
+    missed = 0;
+    for (int back = 1; back < u_ahb.RING && longint'(back) <= u_ahb.pushed; back++) begin
+      int     tag;
+      longint address_edge;
+      tag = (u_ahb.free_index - back + u_ahb.RING) % u_ahb.RING;
+      address_edge = u_ahb.ring_addr_edge[tag];
+      if (!u_ahb.ring_done[tag] || u_ahb.ring_idle[tag] > 0 || u_ahb.ring_error[tag] ||
+          address_edge < seen_from || address_edge > seen_to)
+        continue;
+      if (u_ahb.ring_addr[tag] == ADDR_STATUS && !u_ahb.ring_write[tag] && u_ahb.ring_size[tag] == 3'd2) begin
+        reads++;
+        if (u_ahb.ring_rdata[tag][STATUS_CH_RESET] === 1'b1)
+          shown++;
+        else if (address_edge >= must_from && address_edge <= must_to) begin
+          note($sformatf("channel reset %0d: STATUS 0x%08h at fabric edge %0d (window %0d to %0d) shows no reset",
+                         index, u_ahb.ring_rdata[tag], address_edge, must_from, must_to));
+          missed = 1;
+        end
+      end else if (u_ahb.ring_addr[tag] == ADDR_ZONE_CMD && u_ahb.ring_write[tag] &&
+                   address_edge >= must_from && address_edge <= must_to) begin
+        note($sformatf("channel reset %0d: zone command at fabric edge %0d (window %0d to %0d) answered OKAY",
+                       index, address_edge, must_from, must_to));
+        missed = 1;
+      end
+    end
+    hidden = fabric_low_from >= 0.0 && fabric_low_from <= reset_release[slot] + 4.0 * fab_period &&
+             (rst_fab_n !== 1'b1 || fabric_low_to >= reset_assert[slot] - 3.0 * fab_period);
+    if (reads > 0 && shown == 0 && !hidden) begin
+      note($sformatf("channel reset %0d: %0d STATUS reads around it, none shows bit 3", index, reads));
+      missed = 1;
+    end
+
+    if (reset_counted[slot]) begin
+      crossing_trials++;
+      crossing_observed += reads > 0 && !hidden;
+      crossing_hidden += hidden;
+      crossing_misses += missed;
+      if (reads == 0 && !hidden)
+        fail($sformatf("channel reset %0d of the sweep had no STATUS read around it", index));
+    end else if (missed)
+      fail($sformatf("channel reset %0d was not seen by the fabric side", index));
+  endfunction
+
+  always @(negedge clk_fab)
+    while (resets_judged < resets_logged &&
+           $realtime > reset_release[resets_judged % RESET_LOG] + 8.0 * fab_period) begin
+      judge_channel_reset(resets_judged);
+      resets_judged++;
+    end
+
+  // crossing edge of the fabric edge that a transfer ended at, after a fall
+  function automatic int crossing_edge(input realtime fall_time, input longint fabric_edge);
+    return int'(fabric_edge - fabric_edge_after(fall_time + 1.5 * ch_period + CROSSING_SLACK) + 1);
+  endfunction
 
   // ==========================================================================
   // Test: workload
@@ -689,6 +857,14 @@ module tdmr_tb;
     if (u_checker.zero_checks < 50)
       fail("beats after the reset into traffic were not checked");
 
+    // Minimum resets in traffic over a scrambled channel, with STATUS read
+    // in every fabric cycle around them
+    poll_status = 1;
+    minimum_reset_in_traffic(0, ADDR_STATUS, latency_normal);
+    minimum_reset_in_traffic(0, ADDR_ZONE_CMD, latency_normal);
+    minimum_reset_in_traffic(1, ADDR_STATUS, latency_normal);
+    poll_status = 0;
+
     // Random state, a hold, and a minimum-length reset under the hold
     write_scramble_set(31);
     hold_pattern(HOLD_RANDOM, 20);
@@ -707,7 +883,7 @@ module tdmr_tb;
     u_driver.stop_step = 0;
     ch_cycles(3);
     u_checker.compare = 1;
-    channel_reset(8);
+    channel_reset(channel_minimum);
     ch_step();
     u_driver.free_run = 0;
     u_driver.force_hold = 0;
@@ -725,6 +901,92 @@ module tdmr_tb;
     end_run(complete);
   endtask
 
+  // Scrambled set applied in a hold, then traffic until the phase codes
+  // have left 64
+  task automatic scramble_channel();
+    write_scramble_set(31);
+    ch_step();
+    u_driver.force_hold = 1;
+    ch_cycles(4);
+    zone_command(31, 0, "scramble set");
+    wait_status(STATUS_BUSY, 0, 100, "scramble set applied");
+    ch_step();
+    u_driver.force_hold = 0;
+    ch_cycles(900);
+    if (afe_phase0 === PHASE_MID && afe_phase1 === PHASE_MID)
+      fail("scramble set left both phase codes at 64, so the reset clears nothing visible");
+  endtask
+
+  // Minimum channel reset in free-running traffic, alone with a probe at the
+  // first fabric edge after rst_ch_n rises, or together with a minimum
+  // fabric reset. The sample presented in the first channel cycle after the
+  // rise is consumed at the third edge, so the first beat comes at the usual
+  // latency, and the cleared coefficients give zero beats.
+  task automatic minimum_reset_in_traffic(input bit both, input logic [11:0] probe, input int latency_normal);
+    realtime fall_time;
+    longint  probe_edge;
+    int      crossing;
+    int      zero_before;
+    string   what;
+
+    what = both ? "both minimum resets in traffic" :
+           probe == ADDR_STATUS ? "minimum channel reset with a STATUS read after it" :
+                                  "minimum channel reset with a zone command after it";
+    scramble_channel();
+    zero_before = u_checker.zero_checks;
+    probe_tag = -1;
+    if (both)
+      fork
+        fabric_reset(fabric_minimum);
+        channel_reset(channel_minimum);
+      join
+    else
+      fork
+        channel_reset(channel_minimum);
+        begin
+          wait (rst_ch_n === 1'b0);
+          fall_time = $realtime;
+          probe_address = probe;
+          probe_write = probe == ADDR_ZONE_CMD;
+          probe_data = 32'(apply_zone(0));
+          probe_after = fall_time + real'(channel_minimum) * ch_period;
+        end
+      join
+    u_checker.expect_zero = 1;
+    ch_cycles(latency_normal + 60);
+    u_checker.expect_zero = 0;
+    if (u_checker.latency != latency_normal)
+      fail($sformatf("%s: first beat at latency %0d, %0d expected", what, u_checker.latency, latency_normal));
+    if (u_checker.zero_checks - zero_before < 50)
+      fail($sformatf("%s: beats after the reset were not checked", what));
+    if (both) begin
+      wait_channel_ready();
+      return;
+    end
+
+    // the probe, judged by the crossing edge it fell on
+    if (probe_tag < 0) begin
+      fail($sformatf("%s: no probe was issued", what));
+      return;
+    end
+    u_ahb.wait_done(probe_tag);
+    probe_edge = u_ahb.ring_addr_edge[probe_tag];
+    crossing = crossing_edge(fall_time, probe_edge);
+    if (probe_edge != fabric_edge_after(fall_time + real'(channel_minimum) * ch_period + CROSSING_SLACK))
+      fail($sformatf("%s: probe at fabric edge %0d missed the first edge after the rise", what, probe_edge));
+    else if (crossing < 4)
+      fail($sformatf("%s: the first fabric edge after the rise is edge %0d of the crossing, where either answer is allowed",
+                     what, crossing));
+    else if (probe == ADDR_STATUS && (u_ahb.ring_error[probe_tag] || u_ahb.ring_rdata[probe_tag][STATUS_CH_RESET] !== 1'b1))
+      fail($sformatf("%s: STATUS read at edge %0d of the crossing answered %s 0x%08h, bit 3 expected", what, crossing,
+                     u_ahb.ring_error[probe_tag] ? "ERROR" : "OKAY", u_ahb.ring_rdata[probe_tag]));
+    else if (probe == ADDR_ZONE_CMD && !u_ahb.ring_error[probe_tag])
+      fail($sformatf("%s: zone command at edge %0d of the crossing answered OKAY", what, crossing));
+    else
+      note($sformatf("%s: probe at edge %0d of the crossing answered as required", what, crossing));
+    wait_channel_ready();
+  endtask
+
   // ==========================================================================
   // Test: fabric reset
   // ==========================================================================
@@ -732,6 +994,10 @@ module tdmr_tb;
   // edges covered around the fabric resets
   bit covered_fall [-2:4];
   bit covered_rise [-2:4];
+
+  // the same around the resets of minimum length alone
+  bit covered_fall_minimum [-2:4];
+  bit covered_rise_minimum [-2:4];
   int commands_in_reset = 0;
 
   // Transfers around one fabric reset: register reads back to back, with a
@@ -793,10 +1059,16 @@ module tdmr_tb;
           fail($sformatf("zone command of the burst at fabric edge %0d fell outside the reset", address_edge));
         commands_in_reset++;
       end
-      if (address_edge - fall_edge - 1 >= -2 && address_edge - fall_edge - 1 <= 4)
+      if (address_edge - fall_edge - 1 >= -2 && address_edge - fall_edge - 1 <= 4) begin
         covered_fall[int'(address_edge - fall_edge - 1)] = 1;
-      if (address_edge - rise_edge - 1 >= -2 && address_edge - rise_edge - 1 <= 4)
+        if (cycles == fabric_minimum)
+          covered_fall_minimum[int'(address_edge - fall_edge - 1)] = 1;
+      end
+      if (address_edge - rise_edge - 1 >= -2 && address_edge - rise_edge - 1 <= 4) begin
         covered_rise[int'(address_edge - rise_edge - 1)] = 1;
+        if (cycles == fabric_minimum)
+          covered_rise_minimum[int'(address_edge - rise_edge - 1)] = 1;
+      end
     end
   endtask
 
@@ -805,10 +1077,14 @@ module tdmr_tb;
     logic [31:0] status;
 
     watchdog_ns = 30000.0;
-    foreach (covered_fall[i])
+    foreach (covered_fall[i]) begin
       covered_fall[i] = 0;
-    foreach (covered_rise[i])
+      covered_fall_minimum[i] = 0;
+    end
+    foreach (covered_rise[i]) begin
       covered_rise[i] = 0;
+      covered_rise_minimum[i] = 0;
+    end
     bring_up();
     hold_pattern(HOLD_RANDOM, 10);
     run_steps(600);
@@ -819,16 +1095,16 @@ module tdmr_tb;
     set_stop(sample_count);
     zone_command(31, 0, "command dropped by the fabric reset");
     wait_status(STATUS_REQUEST, 1, 100, "request of the command to be dropped");
-    fabric_reset_burst(4, 0, 0);
+    fabric_reset_burst(fabric_minimum, 0, 0);
     read_status(status);
     if (status[STATUS_BUSY] !== 1'b0 || status[STATUS_REQUEST] !== 1'b0 || status[12:8] !== 5'd0)
       fail($sformatf("STATUS 0x%08h after the fabric reset: busy, request and last zone must be clear", status));
     ch_cycles(20);
 
     // the other resets, with the gap moving the ERROR cadence
-    fabric_reset_burst(5, 0, 1);
-    fabric_reset_burst(4, 7, 0);
-    fabric_reset_burst(5, 7, 0);
+    fabric_reset_burst(fabric_minimum + 1, 0, 1);
+    fabric_reset_burst(fabric_minimum, 7, 0);
+    fabric_reset_burst(fabric_minimum + 1, 7, 0);
     read_status(status);
     if (status[STATUS_BUSY] !== 1'b0 || status[12:8] !== 5'd0)
       fail($sformatf("STATUS 0x%08h after a zone command in fabric reset", status));
@@ -840,6 +1116,12 @@ module tdmr_tb;
     foreach (covered_rise[i])
       if (!covered_rise[i])
         fail($sformatf("no transfer at fabric edge %0d from R1 around the rise", i));
+    foreach (covered_fall_minimum[i])
+      if (!covered_fall_minimum[i])
+        fail($sformatf("no transfer at fabric edge %0d from E1 around the fall of a minimum reset", i));
+    foreach (covered_rise_minimum[i])
+      if (!covered_rise_minimum[i])
+        fail($sformatf("no transfer at fabric edge %0d from R1 around the rise of a minimum reset", i));
 
     // zone memory and channel set kept
     for (int word = 0; word < 8; word++) begin
@@ -865,18 +1147,50 @@ module tdmr_tb;
 
   int sweep_steps = 40;
 
+  // channel reset length of the sweep, +channel_reset_cycles when given
+  int sweep_channel_cycles = -1;
+
+  // zone commands at the first fabric edge after a channel reset, judged
+  int sweep_probes = 0;
+
   // One handshake with a reset at the given offset from the command's
   // address phase, counted in channel cycles for the channel reset alone and
   // in fabric cycles otherwise. Afterwards the handshake must be idle, and
   // one command and one held edge must bring the channel back.
   task automatic sweep_trial(input reset_kind_t kind, input int offset);
-    int tag;
+    int      tag;
+    realtime fall_time;
+    longint  probe_edge;
+    int      probe_crossing;
 
-    // clean start, held at step 0
+    // Clean start, held at step 0, with a zone command at the first fabric
+    // edge after the reset. An OKAY allowed there is applied in the hold.
     ch_step();
     u_driver.force_hold = 1;
     u_driver.stop_step = 0;
-    channel_reset(8);
+    probe_tag = -1;
+    fork
+      channel_reset(sweep_channel_cycles);
+      begin
+        wait (rst_ch_n === 1'b0);
+        fall_time = $realtime;
+        probe_address = ADDR_ZONE_CMD;
+        probe_write = 1;
+        probe_data = 32'(apply_zone(0));
+        probe_after = fall_time + real'(sweep_channel_cycles) * ch_period;
+      end
+    join
+    while (probe_tag < 0)
+      @(negedge clk_fab);
+    u_ahb.wait_done(probe_tag);
+    probe_edge = u_ahb.ring_addr_edge[probe_tag];
+    probe_crossing = crossing_edge(fall_time, probe_edge);
+    if (probe_edge != fabric_edge_after(fall_time + real'(sweep_channel_cycles) * ch_period + CROSSING_SLACK))
+      fail($sformatf("zone command probe at fabric edge %0d missed the first edge after the channel reset", probe_edge));
+    else if (probe_crossing >= 4)
+      sweep_probes++;
+    if (!u_ahb.ring_error[probe_tag])
+      wait_status(STATUS_BUSY, 0, 200, $sformatf("zone command accepted at edge %0d of the crossing", probe_crossing));
     restart_schedule();
     clear_counts();
     wait_channel_ready();
@@ -890,17 +1204,17 @@ module tdmr_tb;
     if (kind == RESET_CHANNEL) begin
       repeat (offset)
         @(negedge clk_ch);
-      channel_reset(8);
+      channel_reset(sweep_channel_cycles);
     end else begin
       repeat (offset)
         @(negedge clk_fab);
       if (kind == RESET_BOTH)
         fork
-          fabric_reset(4);
-          channel_reset(8);
+          fabric_reset(fabric_minimum);
+          channel_reset(sweep_channel_cycles);
         join
       else
-        fabric_reset(4);
+        fabric_reset(fabric_minimum);
     end
     u_ahb.wait_done(tag);
     fab_cycles(4);
@@ -927,8 +1241,20 @@ module tdmr_tb;
     int     handshake_fab;
     int     handshake_ch;
     int     trials;
+    int     channel_resets;
+    int     seed;
+    bit     override;
 
     watchdog_ns = 80000.0;
+    sweep_channel_cycles = channel_minimum;
+    override = $value$plusargs("channel_reset_cycles=%d", sweep_channel_cycles);
+    if (sweep_channel_cycles < 1) begin
+      fail($sformatf("channel reset of %0d cycles", sweep_channel_cycles));
+      end_run(0);
+    end
+    if (override)
+      note($sformatf("swept channel resets of %0d cycles, the minimum being %0d", sweep_channel_cycles,
+                     channel_minimum));
     bring_up();
     hold_pattern(HOLD_NONE, 0);
     ch_step();
@@ -948,19 +1274,45 @@ module tdmr_tb;
     if (handshake_fab < 12 || handshake_fab > 60)
       fail($sformatf("handshake of %0d fabric cycles is out of range", handshake_fab));
 
+    // every channel reset of the trials counted, with STATUS read around it
     ch_step();
     u_driver.force_hold = 0;
+    poll_status = 1;
+    sweep_count = 1;
     trials = 0;
+    channel_resets = 0;
     for (int offset = 0; offset <= handshake_ch + 2; offset++) begin
       sweep_trial(RESET_CHANNEL, offset);
       trials++;
+      channel_resets += 2;
     end
     for (int offset = 0; offset <= handshake_fab + 2; offset++) begin
       sweep_trial(RESET_FABRIC, offset);
       sweep_trial(RESET_BOTH, offset);
       trials += 2;
+      channel_resets += 3;
     end
     note($sformatf("%0d reset trials through the handshake", trials));
+
+    // summary once every reset has been judged
+    sweep_count = 0;
+    fab_cycles(4);
+    for (int i = 0; i < 100 && resets_judged < resets_logged; i++)
+      fab_cycles(1);
+    poll_status = 0;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    $display("RESET-SWEEP period_ns=%0.3f seed=%0d channel_cycles=%0d trials=%0d observed=%0d hidden=%0d probes=%0d misses=%0d",
+             ch_period, seed, sweep_channel_cycles, crossing_trials, crossing_observed, crossing_hidden,
+             sweep_probes, crossing_misses);
+    if (crossing_trials != channel_resets || crossing_observed + crossing_hidden != crossing_trials)
+      fail($sformatf("%0d channel resets of the sweep judged, %0d made, %0d observed and %0d hidden",
+                     crossing_trials, channel_resets, crossing_observed, crossing_hidden));
+    if (crossing_misses > 0)
+      fail($sformatf("the fabric side missed %0d of %0d channel resets", crossing_misses, crossing_trials));
+    if (!override && sweep_probes != trials)
+      fail($sformatf("%0d of %0d zone commands after a channel reset fell where the rule requires ERROR",
+                     sweep_probes, trials));
     end_run(trials > 3 * handshake_fab);
   endtask
 
@@ -1229,6 +1581,12 @@ module tdmr_tb;
     void'($value$plusargs("old_zone_last=%d", old_zone_last));
     void'($value$plusargs("period_ns=%f", ch_period));
     seed_random(seed);
+    channel_minimum = reset_minimum(0, ch_period);
+    fabric_minimum = reset_minimum(1, ch_period);
+    if (channel_minimum < 1 || fabric_minimum < 1) begin
+      fail($sformatf("no minimum reset length for a channel period of %0.3f ns", ch_period));
+      end_run(0);
+    end
 
     case (test_name)
       "workload":       name = "workload";
@@ -1238,8 +1596,8 @@ module tdmr_tb;
       default:          name = "short";
     endcase
     void'($value$plusargs("case=%s", name));
-    note($sformatf("run %s, seed %0d, case %s, channel period %0.3f ns", test_name, seed,
-                   name == "" ? "none" : name, ch_period));
+    note($sformatf("run %s, seed %0d, case %s, channel period %0.3f ns, minimum resets %0d and %0d cycles",
+                   test_name, seed, name == "" ? "none" : name, ch_period, channel_minimum, fabric_minimum));
     if (name != "" && !load_case(case_root, name))
       end_run(0);
     if ((test_name == "workload" || test_name == "zones") && apply_count > 1 && old_zone_last < 0) begin
