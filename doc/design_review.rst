@@ -144,15 +144,20 @@ E4   gap      After a channel reset a request still high is  Section 7.6 gives t
               read after the channel reset" had no           and the reads that are clear for certain.      fabric edge after the first
               reference edge.                                                                               clearing edge, at the first
                                                                                                             fabric edge after the rise
-                                                                                                            and in 40 reads after. A
-                                                                                                            re-apply of a pending request
-                                                                                                            with saturating taps after a
-                                                                                                            channel reset is not run
+                                                                                                            and in 40 reads after; from
+                                                                                                            release 1.2.1 also a request
+                                                                                                            left open across a minimum
+                                                                                                            channel reset, applied again
+                                                                                                            with saturating taps, every
+                                                                                                            read against the model
 
 E5   gap      ``busy`` = 0 says nothing about the flags      Section 7.6 limits the rule to an accepted     The rule is checked at every
-              after a refused command or a fabric reset      command with no fabric reset since; a refused  apply of every run. A fabric
-              during the handshake.                          command applies nothing.                       reset during a handshake with
-                                                                                                            a flag set is not run
+              after a refused command or a fabric reset      command with no fabric reset since; a refused  apply of every run. From
+              during the handshake.                          command applies nothing.                       release 1.2.1, extremes: with
+                                                                                                            both flags set, a minimum
+                                                                                                            fabric reset with the request
+                                                                                                            open and one during the copy,
+                                                                                                            every read against the model
 
 E6   gap      "Edge 6 or later" for ``busy`` was not         Section 7.6 derives it from the handshake and  The consequence (a read with
               derived.                                       states the order that firmware needs.          ``busy`` = 0 shows clear
@@ -185,10 +190,12 @@ E11  note     The synchronisers' bound must use each         One channel period 
               first stage, and the new gate's enable must    enable is timed like the other gates.          slack on both ECO levels
               meet its gating check.
 
-E12  note     The minimum of 8 ``clk_ch`` cycles for         Outside the change; not corrected in this      Open
-              ``rst_ch_n`` is below the sum that its row of  release.
-              section 2.2 gives (8.4 at 850 MHz, 9.5 at
-              1.0 GHz).
+E12  note     The minimum of 8 ``clk_ch`` cycles for         Release 1.2.1: section 2.2 derives both        Every minimum reset of the
+              ``rst_ch_n`` is below the sum that its row of  resets at each grade's periods and gives 9      bench at both periods, its
+              section 2.2 gives (8.4 at 850 MHz, 9.5 at      cycles at 850 MHz and 10 at 1.0 GHz; the       length generated from the
+              1.0 GHz).                                      bench takes them from the specification.       table; each channel reset
+                                                                                                            judged from the fabric side
+                                                                                                            (run reset-sweep-01)
 
 B1   gap      F_k named both the flag and the loop's         The flags are S_k.                             Text
               frequency register.

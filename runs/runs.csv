@@ -68,3 +68,5 @@ release-1.2,2026-12-24,6249152,signoff,0.0209,0.0,0.0116,0,0,6215.9,39926,1.0 GH
 release-1.2,2026-12-24,6249152,signoff,0.0573,0.0,0.0096,0,0,6006.7,38510,ECO level tdmr_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 107 cells added; 5 removed; 211 nets rerouted; 1 hold buffer; IR 2.44%; own checks pass
 release-1.2,2026-12-24,6249152,signoff,0.0209,0.0,0.0116,0,0,6226.1,39744,ECO level tdmr_1ghz_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 106 cells added; 5 removed; 219 nets rerouted; 3 hold buffers; IR 2.89%; own checks pass
 eco1-02,2026-12-24,6249152,drc,,,,,0,,,eight further DRC draws (seeds 1 to 8) on each ECO layout: all pass with no judged marker; ECO adds 5 to 54 unjudged stock-rule markers a draw at 850 MHz; damage run of the view checks 9 of 9 at each grade
+reset-sweep-01,2026-12-24,659ede7,bench,,,,,,,,handshake sweep from one seed per clk_fab start phase at both periods: no channel reset missed at 8 cycles or at the new 9 / 10; zero-delay simulation cannot show the uncertain captures
+drc-1ghz-01,2026-12-24,fc56d4e,drc,,,,,0,,,eight further DRC draws (seeds 1 to 8) on the released 1.0 GHz layout: all pass with no judged marker; the ECO layout of the same seed counts 0 to 43 more unjudged markers
