@@ -101,8 +101,6 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-restore_fillers $block $fillers $added
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Clocks and scan enable
@@ -153,6 +151,70 @@ foreach group [scan_groups $block $eco_registers] {
 foreach chain $chains {
     puts "ECO chain [dict get $chain index] [dict get $chain clock] length [llength [dict get $chain flops]]"
 }
+
+# ----------------------------------------------------------------------------
+# Sizes of the new logic
+# ----------------------------------------------------------------------------
+
+# The cones come with the sizes that synthesis gave them for the patched
+# netlist, where a cell may have driven far more than it does here. Each new
+# logic cell starts at the smallest size of its function and threshold
+# voltage, and repair then enlarges those whose slew, load or fanout needs
+# it, with the start's cells and nets held. Setup repair on extracted wires
+# may enlarge them further.
+set logic_cells {}
+set logic_nets {}
+foreach entry $eco_cells {
+    set inst [eco_inst $block [lindex $entry 0]]
+    lappend logic_cells $inst
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set logic_nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+}
+foreach inst $logic_cells {
+    set smallest [smallest_equivalent [[$inst getMaster] getName]]
+    if {$smallest ne [[$inst getMaster] getName]} {
+        replace_cell [$inst getName] $smallest
+    }
+}
+
+set present {}
+foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+}
+set held [hold_all_but $block $logic_cells $logic_nets]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+release $held
+
+foreach inst [$block getInsts] {
+    if {![dict exists $present [$inst getName]]} {
+        lappend added $inst
+        puts "ECO design buffer [$inst getName] [[$inst getMaster] getName]"
+    }
+}
+set sized 0
+foreach entry $eco_cells {
+    lassign $entry name master_name
+    set size [[[eco_inst $block $name] getMaster] getName]
+    if {$size ne $master_name} {
+        puts "ECO sized $name $master_name to $size"
+        incr sized
+    }
+}
+puts "ECO sized $sized of [llength $eco_cells] new logic cells"
+
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+restore_fillers $block $fillers $added
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Incremental route

@@ -358,6 +358,32 @@ proc nearest_net {inst nets} {
 }
 
 # ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+# The usable cell of least area with the same function and threshold
+# voltage as the given master
+proc smallest_equivalent {master_name} {
+    set cell [lindex [get_lib_cells $master_name] 0]
+    if {![regexp {_ASAP7_75t_[A-Z]+$} $master_name flavor]} {
+        error "no threshold voltage in $master_name"
+    }
+    set best $master_name
+    set best_area [get_property $cell area]
+    foreach candidate [get_lib_cells *$flavor] {
+        if {[get_property $candidate dont_use] || ![sta::equiv_cells $cell $candidate]} {
+            continue
+        }
+        set area [get_property $candidate area]
+        if {$area < $best_area} {
+            set best [get_name $candidate]
+            set best_area $area
+        }
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 

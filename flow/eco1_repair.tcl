@@ -20,14 +20,16 @@ report_stage_timing eco1_extracted
 # Changed paths
 # ----------------------------------------------------------------------------
 
-# Repair may touch the patch's cells and the data and scan nets on their
-# pins, and nothing else: the start's cells and other nets are held as
-# they are, so that no path of the release gains a buffer or a new size.
-# The clock and scan enable nets stay held too.
-set patch_cells {}
+# Repair may size the new cells and buffer the data and scan nets on the
+# pins of the new and changed cells, and nothing else: the start's cells,
+# the changed registers among them, and other nets are held as they are,
+# so that no path of the release gains a buffer or a new size. The clock
+# and scan enable nets stay held too.
+set new_cells {}
 foreach entry [concat $eco_cells $eco_registers $eco_gates] {
-    lappend patch_cells [eco_inst $block [lindex $entry 0]]
+    lappend new_cells [eco_inst $block [lindex $entry 0]]
 }
+set patch_cells $new_cells
 foreach name $eco_changed {
     lappend patch_cells [eco_inst $block $name]
 }
@@ -45,7 +47,7 @@ foreach inst $patch_cells {
 puts "ECO repair on [llength $patch_cells] cells and [dict size $patch_nets] nets"
 
 set fillers [take_fillers $block]
-set held [hold_all_but $block $patch_cells $patch_nets]
+set held [hold_all_but $block $new_cells $patch_nets]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -75,6 +77,14 @@ foreach inst [$block getInsts] {
     dict set after_setup [$inst getName] 1
 }
 repair_hold -hold_margin $hold_margin -hold_missed_only
+
+# A cell that repair resized may overlap its neighbours, so it moves with
+# the new buffers.
+foreach inst $locked {
+    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -37,3 +37,22 @@ foreach {scene mode role} $scenes {
 
 puts [format "ECO limits slew %d load %d fanout %d pins over, all scenes" [sta::max_slew_violation_count] \
           [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+
+# ----------------------------------------------------------------------------
+# Sizes of the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell whose final size differs from that of the patched netlist
+source $build_dir/eco1_edits.tcl
+set block [ord::get_db_block]
+set new_entries [concat $eco_cells $eco_registers $eco_gates]
+set sized 0
+foreach entry $new_entries {
+    lassign $entry name master_name
+    set size [[[$block findInst $name] getMaster] getName]
+    if {$size ne $master_name} {
+        puts "ECO final size $name $master_name to $size"
+        incr sized
+    }
+}
+puts "ECO final sizes: $sized of [llength $new_entries] new cells differ from the patched netlist"
