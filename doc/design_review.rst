@@ -191,7 +191,7 @@ E11  note     The synchronisers' bound must use each         One channel period 
               meet its gating check.
 
 E12  note     The minimum of 8 ``clk_ch`` cycles for         Release 1.2.1: section 2.2 derives both        Every minimum reset of the
-              ``rst_ch_n`` is below the sum that its row of  resets at each grade's periods and gives 9      bench at both periods, its
+              ``rst_ch_n`` is below the sum that its row of  resets at each grade's periods and gives 9     bench at both periods, its
               section 2.2 gives (8.4 at 850 MHz, 9.5 at      cycles at 850 MHz and 10 at 1.0 GHz; the       length generated from the
               1.0 GHz).                                      bench takes them from the specification.       table; each channel reset
                                                                                                             judged from the fabric side

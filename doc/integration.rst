@@ -440,6 +440,10 @@ pulse width
 * The ECO added 107 cells at 850 MHz and 106 at 1.0 GHz, removed 5 and left
   every other cell in place; its power and drop are within 0.1 mW and
   0.01% of the released block's.
+* From release 1.2.1 the ECO gives its added cells sizes for their loads
+  (7 cells at 850 MHz and 2 at 1.0 GHz became smaller). That moved no arc
+  of the table above by more than 0.3 ps at 850 MHz and 1.1 ps at 1.0 GHz
+  (run release-1.2.1), so the table stands.
 
 The figures of the ECO levels, from release run release-1.2, are given in
 the following table beside their grades'.

@@ -70,3 +70,7 @@ release-1.2,2026-12-24,6249152,signoff,0.0209,0.0,0.0116,0,0,6226.1,39744,ECO le
 eco1-02,2026-12-24,6249152,drc,,,,,0,,,eight further DRC draws (seeds 1 to 8) on each ECO layout: all pass with no judged marker; ECO adds 5 to 54 unjudged stock-rule markers a draw at 850 MHz; damage run of the view checks 9 of 9 at each grade
 reset-sweep-01,2026-12-24,659ede7,bench,,,,,,,,handshake sweep from one seed per clk_fab start phase at both periods: no channel reset missed at 8 cycles or at the new 9 / 10; zero-delay simulation cannot show the uncertain captures
 drc-1ghz-01,2026-12-24,fc56d4e,drc,,,,,0,,,eight further DRC draws (seeds 1 to 8) on the released 1.0 GHz layout: all pass with no judged marker; the ECO layout of the same seed counts 0 to 43 more unjudged markers
+release-1.2.1,2026-12-24,ab7b9c8,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,850 MHz block in release 1.2.1 from a clean checkout: SIGNOFF PASS (28 checks with the record; release bars below); own checks pass; views equal to release 1.2; bench resets at the corrected minimum (9 cycles)
+release-1.2.1,2026-12-24,ab7b9c8,signoff,0.0209,0.0,0.0116,0,0,6215.9,39926,1.0 GHz grade in release 1.2.1 from a clean checkout: SIGNOFF PASS (28 checks with the record); own checks pass; views equal to release 1.2; bench resets at the corrected minimum (10 cycles)
+release-1.2.1,2026-12-24,ab7b9c8,signoff,0.0573,0.0,0.0096,0,0,6005.9,38510,ECO level tdmr_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 107 cells added; 5 removed; 7 added cells sized; 212 nets rerouted; 1 hold buffer; IR 2.44%; own checks pass
+release-1.2.1,2026-12-24,ab7b9c8,signoff,0.0209,0.0,0.0116,0,0,6225.9,39744,ECO level tdmr_1ghz_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 106 cells added; 5 removed; 2 added cells sized; 226 nets rerouted; 3 hold buffers; IR 2.89%; own checks pass

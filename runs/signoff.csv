@@ -15,7 +15,7 @@ tdmr,exceptions,7
 tdmr,hold_slack_ns,0.009816
 tdmr,max_delays_ns,3.528
 tdmr,period_ns,1.176
-tdmr,power_mw,43.2581
+tdmr,power_mw,43.2591
 tdmr,setup_slack_ns,0.057368
 tdmr,synth_cells,38549
 tdmr,timed_endpoints,23656
@@ -36,7 +36,7 @@ tdmr_1ghz,exceptions,7
 tdmr_1ghz,hold_slack_ns,0.011636
 tdmr_1ghz,max_delays_ns,3
 tdmr_1ghz,period_ns,1
-tdmr_1ghz,power_mw,51.3541
+tdmr_1ghz,power_mw,51.3565
 tdmr_1ghz,setup_slack_ns,0.020924
 tdmr_1ghz,synth_cells,39926
 tdmr_1ghz,timed_endpoints,23656
@@ -49,7 +49,7 @@ tdmr_1ghz_eco1,bench_held_from_ns,2710.6
 tdmr_1ghz_eco1,bench_held_to_ns,3910.6
 tdmr_1ghz_eco1,bench_loop_latency_cycles,17
 tdmr_1ghz_eco1,bench_throughput_gbps,2
-tdmr_1ghz_eco1,cell_area_um2,6226.1
+tdmr_1ghz_eco1,cell_area_um2,6225.94
 tdmr_1ghz_eco1,core_area_um2,14025.5
 tdmr_1ghz_eco1,die_area_um2,14284.1
 tdmr_1ghz_eco1,excepted_endpoints,6404
@@ -57,11 +57,11 @@ tdmr_1ghz_eco1,exceptions,9
 tdmr_1ghz_eco1,hold_slack_ns,0.011636
 tdmr_1ghz_eco1,max_delays_ns,3
 tdmr_1ghz_eco1,period_ns,1
-tdmr_1ghz_eco1,power_mw,51.3688
-tdmr_1ghz_eco1,setup_slack_ns,0.020938
+tdmr_1ghz_eco1,power_mw,51.3709
+tdmr_1ghz_eco1,setup_slack_ns,0.020921
 tdmr_1ghz_eco1,synth_cells,39744
 tdmr_1ghz_eco1,timed_endpoints,23682
-tdmr_1ghz_eco1,wire_length_um,235037
+tdmr_1ghz_eco1,wire_length_um,235038
 tdmr_eco1,bench_active_from_ns,1549.48
 tdmr_eco1,bench_active_to_ns,2960.68
 tdmr_eco1,bench_cycles,7313
@@ -70,16 +70,16 @@ tdmr_eco1,bench_held_from_ns,3060.64
 tdmr_eco1,bench_held_to_ns,4471.84
 tdmr_eco1,bench_loop_latency_cycles,17
 tdmr_eco1,bench_throughput_gbps,1.7007
-tdmr_eco1,cell_area_um2,6006.67
+tdmr_eco1,cell_area_um2,6005.87
 tdmr_eco1,core_area_um2,14025.5
 tdmr_eco1,die_area_um2,14284.1
 tdmr_eco1,excepted_endpoints,6404
 tdmr_eco1,exceptions,9
-tdmr_eco1,hold_slack_ns,0.009627
+tdmr_eco1,hold_slack_ns,0.009639
 tdmr_eco1,max_delays_ns,3.528
 tdmr_eco1,period_ns,1.176
-tdmr_eco1,power_mw,43.2739
+tdmr_eco1,power_mw,43.2749
 tdmr_eco1,setup_slack_ns,0.057342
 tdmr_eco1,synth_cells,38510
 tdmr_eco1,timed_endpoints,23682
-tdmr_eco1,wire_length_um,235358
+tdmr_eco1,wire_length_um,235362

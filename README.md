@@ -20,16 +20,51 @@ released layout: the ECO levels `tdmr_eco1` and `tdmr_1ghz_eco1`.
 
 ![tdmr layout](runs/layout.png)
 
-**Status: four levels signed off, released as 1.2.** The release run
-built commit `6249152` from a clean checkout into an empty build folder
+**Status: four levels signed off, released as 1.2.1.** The release run
+built commit `ab7b9c8` from a clean checkout into an empty build folder
 with `make release SIGNOFF_FLAGS=--record`: SIGNOFF PASS for `tdmr` (850
 MHz), `tdmr_1ghz` (1.0 GHz), `tdmr_eco1` and `tdmr_1ghz_eco1` (the ECO
-levels of release 1.2), the project's own scan shift, reset, target and
-hand-off view checks passed for each, and the release bars then gave
-SIGNOFF PASS for each level (run release-1.2, `runs/release-1.2.rst`).
-The figures below come from that run. The RTL of the released levels is
-frozen at commit `cb97d33` (2026-12-23); the ECO levels are built from it
-with the patch `eco/eco1.patch`.
+levels), the project's own scan shift, reset, target and hand-off view
+checks passed for each, and the release bars then gave SIGNOFF PASS for
+each level (run release-1.2.1, `runs/release-1.2.1.rst`). The figures
+below come from that run unless a row names another. The RTL of the
+released levels is frozen at commit `cb97d33` (2026-12-23); the ECO
+levels are built from it with the patch `eco/eco1.patch`. The bench and
+cases are not frozen since release 1.2.1, which changed the bench.
+
+## Release 1.2.1
+
+Release 1.2.1 was built from commit `ab7b9c8` and checked by run
+release-1.2.1. The tag `release-1.2.1` marks the commit that adds the
+run's record (`runs/signoff.csv`), which differs from `ab7b9c8` only in
+`runs/`, `doc/` and this README. It corrects the minimum low time of `rst_ch_n`, which was
+8 `clk_ch` cycles, below the sum of what it must cover: the specification,
+section 2.2, now derives both resets at each grade's periods and gives 9
+cycles at 850 MHz and 10 at 1.0 GHz (`rst_fab_n` stays at 4 `clk_fab`
+cycles), and the interface and integration notes give the corrected
+figures to the chip's reset controller. The bench takes each minimum from
+the specification's table (`scripts/reset_lengths.py` writes it into the
+bench and the reset check, and `make ci` fails if they differ), runs every
+minimum reset at that length at both periods, and judges every channel
+reset from the fabric side. The handshake sweep with the old 8-cycle reset
+missed no reset over every start phase of `clk_fab` at either period, which
+a simulation without delays cannot show otherwise (run reset-sweep-01).
+The patch's bench adds the two flag cases that release 1.2 left unrun
+(review table, E4 and E5). The ECO stage now sizes the cells that it adds
+for their loads (the two BUFx24 became BUFx2), and eight further DRC draws
+passed on the released 1.0 GHz layout (run drc-1ghz-01). The released
+levels' views equal those of release 1.2 byte for byte.
+
+| Figure (run release-1.2.1) | `tdmr` | `tdmr_eco1` | `tdmr_1ghz` | `tdmr_1ghz_eco1` |
+|---|---|---|---|---|
+| Minimum `rst_ch_n` / `rst_fab_n` | 9 / 4 cycles | 9 / 4 cycles | 10 / 4 cycles | 10 / 4 cycles |
+| Setup slack, SS | +57.4 ps | +57.3 ps | +20.9 ps | +20.9 ps |
+| Hold slack, FF | +9.8 ps | +9.6 ps | +11.6 ps | +11.6 ps |
+| Cells added / removed by the ECO | - | 107 / 5 (goals 159 / 40) | - | 106 / 5 (goals 155 / 42) |
+| Added cells sized for their loads | - | 7 | - | 2 |
+| Nets rerouted | - | 212 (goal 318) | - | 226 (goal 309) |
+| IR drop, VDD / VSS | 2.31 / 2.44% | 2.31 / 2.44% | 2.73 / 2.89% | 2.73 / 2.89% |
+| Power, workload at TT | 43.26 mW | 43.27 mW | 51.36 mW | 51.37 mW |
 
 ## Release 1.2
 
@@ -103,7 +138,9 @@ pins for the grade.
 
 The targets of the specification and the results measured on the
 signed-off layouts of the released levels are given below, all from run
-release-1.1 and equal in run release-1.2. Every target holds for the ECO
+release-1.1 and equal in runs release-1.2 and release-1.2.1 (where only
+the workload power moved, by 0.001 and 0.002 mW, with the workload run's longer
+reset). Every target holds for the ECO
 level of each grade as well; their figures stand beside their grades' in
 the table of section Release 1.2, and in run release-1.2.
 
@@ -142,7 +179,10 @@ grade, the flow from synthesis to GDS and hand-off views with their checks
 for both grades, the sign-off run and the project's own checks; for
 release 1.2 the specification of the flags, their review, the patch with
 its model, cases and bench, the ECO stage for both grades, the ECO levels'
-sign-off, own checks and views. The outline and, for the 1.0 GHz grade,
+sign-off, own checks and views; for release 1.2.1 the reset minimums
+derived per grade, the bench at those lengths with every channel reset
+judged from the fabric side, the flag cases E4 and E5, and the ECO's cell
+sizes. The outline and, for the 1.0 GHz grade,
 the pins are fixed in the flow, so that a netlist moves the utilization
 and not the die or the pins.
 
@@ -154,9 +194,9 @@ Open or weak, none of which fails a check:
 - DRC is sampled by the sign-off command on 36 of 154 windows, and the
   memories are black boxes in DRC and LVS. Eight more draws of windows
   (seeds 1 to 8) passed on the 850 MHz release layout (run signoff-06) and
-  on each ECO layout (run eco1-02); the command does not print which
-  windows they took, so the whole die is not known to be covered. No
-  extra draws were run on the released 1.0 GHz layout itself.
+  on each ECO layout (run eco1-02) and on the released 1.0 GHz layout
+  (run drc-1ghz-01); the command does not print which windows they took,
+  so the whole die is not known to be covered.
 - The logic is not fenced or guided into regions: a west fence cost 21%
   wire length for no slack (run place-02), net weights and a moved zone
   memory gained nothing, and a guide region acts as a fence (run
@@ -178,18 +218,23 @@ Open or weak, none of which fails a check:
 - Release 1.2: the bench accepts either value of a flag at the third
   fabric edge after a change, as the specification allows, so a
   synchroniser of three stages passes every run; the crossing check does
-  not judge reconvergence of the flags with the other `STATUS` bits; a
-  re-apply of a pending request after a channel reset with saturating
-  taps, and a fabric reset during a handshake with a flag set, are not
-  run; no timed simulation sweeps the clocks' phase (review table,
-  section 3: E3 to E8, B3). The minimum channel reset length of the
-  specification is below the sum that its own table gives (E12), which
-  this release leaves as it is.
+  not judge reconvergence of the flags with the other `STATUS` bits; no
+  timed simulation sweeps the clocks' phase (review table, section 3: E3,
+  E6 to E8, B3).
 - Release 1.2: at 850 MHz the ECO's worst hold path is a start path,
   +9.6 ps against +9.8 ps before, because the synchronisers joined its
-  clock leaf; the cone copies keep the patched netlist's cell sizes, so two
-  BUFx24 drive a few loads each; the router also rewired 10 and 17 nets
-  that the ECO did not touch (run eco1-01).
+  clock leaf; the router also rewired nets that the ECO did not touch
+  (10 and 17 in run eco1-01).
+- Release 1.2.1: the corrected reset minimums rest on the derivation of
+  the specification, section 2.2. A simulation without delays never shows
+  an uncertain capture, so the old 8-cycle channel reset never failed
+  there either (run reset-sweep-01). A channel reset that overlaps a
+  fabric reset is judged by its window alone. No bad input was found that
+  fails the new re-apply case (E4) alone, since a design that keeps the
+  flags through a channel reset already fails an earlier event, and the
+  fabric reset during the copy (E5) catches a wrong apply only if a read
+  sees the flags clear before the next saturating edge. Both cases run
+  only in the extremes run.
 
 ## Repository
 
@@ -201,7 +246,7 @@ Open or weak, none of which fails a check:
 | `tests/` | case generator and generated cases |
 | `tb/` | self-checking testbench |
 | `constraints/` | SDC of the `func` and `shift` modes; `constraints/1ghz/` those of the 1.0 GHz grade; `eco1/` folders those of the ECO levels |
-| `eco/` | the patch of release 1.2 on the frozen RTL, model, bench and cases |
+| `eco/` | the patch of release 1.2 on the frozen RTL and model and on the bench and cases |
 | `flow/` | layout stages (floorplan, grid, scan, placement, clock tree, routing, GDS, views) |
 | `scripts/` | own checks of the floorplan, scan, targets and hand-off views; reports by unit, hold class and clock |
 | `signoff/` | sign-off configurations and locked limits of both grades, and the ECO levels' configurations |
@@ -224,6 +269,11 @@ the ECO of release 1.2 on the grade's released layout, building that
 first if it is missing, into `build/eco1/` (`build/1ghz/eco1/`);
 `eco1-check-views`, `eco1-check-views-damage`, `eco1-drc-draws`,
 `eco1-arcs`, `eco1-size` and `eco1-picture` check and describe it.
+`make drc-draws` (`GRADE=1ghz`) draws eight further sets of DRC windows on
+a released layout. `make reset-sweep-old` and `make reset-sweep-minimum`
+run the bench's handshake sweep from one seed per start phase of `clk_fab`
+at both grades, with the channel reset at 8 cycles or at the minimum (run
+reset-sweep-01).
 
 The hand-off views (GDS, LEF, SS and FF Liberty, scan-inserted netlist,
 SPEF and the SDC of both modes) are written to `build/handoff/`, and those
