@@ -725,3 +725,29 @@ reset-sweep-minimum: reset-sweep-bench
 	$(SWEEP_RUN) --period 1.176 --out $(SWEEP_OUT)/minimum-850 || status=1; \
 	$(SWEEP_RUN) --period 1.0 --out $(SWEEP_OUT)/minimum-1ghz || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Leakage
+# ----------------------------------------------------------------------------
+
+# Standard-cell leakage of a level by threshold class and unit, beside its
+# held-power ratio. LEAK_LEVEL is the level's build folder and LEAK_BEFORE,
+# when set, an earlier level to compare it with. Each level needs its
+# targets report. The instance dumps are written afresh, so that they match
+# the layouts.
+LEAK_LEVEL  ?= $(BUILD)
+LEAK_BEFORE ?=
+LEAK_OUT    ?= $(LEAK_LEVEL)/leakage
+LEAK_DUMP    = UNITS_DB=$(1)/final/tdmr.odb UNITS_DUMP=$(2) $(PNR) scripts/units_dump.tcl > $(2).log 2>&1 \
+               || (tail -n 20 $(2).log; exit 1)
+
+.PHONY: leakage
+leakage: | build
+	@mkdir -p $(LEAK_OUT)
+	$(call LEAK_DUMP,$(LEAK_LEVEL),$(LEAK_OUT)/units.txt)
+	$(if $(LEAK_BEFORE),$(call LEAK_DUMP,$(LEAK_BEFORE),$(LEAK_OUT)/before_units.txt))
+	python3 scripts/leakage.py --def $(LEAK_LEVEL)/final/tdmr.def --units $(LEAK_OUT)/units.txt \
+	  --targets $(LEAK_LEVEL)/targets/report.txt --table $(LEAK_OUT)/units.tsv \
+	  $(if $(LEAK_BEFORE),--before $(LEAK_BEFORE)/final/tdmr.def $(LEAK_OUT)/before_units.txt $(LEAK_BEFORE)/targets/report.txt) \
+	  > $(LEAK_OUT)/report.txt
+	@grep '^LEAKAGE' $(LEAK_OUT)/report.txt
