@@ -440,24 +440,28 @@ targets: | build
 .PHONY: signoff signoff-grade signoff-eco
 
 # Both grades from the sources to GDS, then the ECO level of each on its
-# released layout, with the sign-off command and the project's own checks.
+# released layout and the recovery level on the ECO layout, with the
+# sign-off command and the project's own checks.
 # The two grades run side by side, each with SIGNOFF_RUN_CORES cores for a
-# sign-off run, and the shared patched copy is made first. All of them
-# run, and any failure fails the target.
+# sign-off run, and the shared patched copy is made first, once for each
+# grade's stamp, so that neither chain copies it again while the other
+# reads it. All of them run, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_RUN_CORES ?= 8
 
 signoff: | build
-	$(MAKE) eco1-src
+	$(MAKE) eco1-src GRADE=
+	$(MAKE) eco1-src GRADE=1ghz
 	$(MAKE) -j 2 signoff-chain-850 signoff-chain-1ghz SIGNOFF_RUN_CORES=7
 
-# Each grade's released level, then its ECO level
+# Each grade's released level, then its ECO levels
 .PHONY: signoff-chain-850 signoff-chain-1ghz
 signoff-chain-850 signoff-chain-1ghz: | build
 	@status=0; grade=$(if $(findstring 1ghz,$@),1ghz); \
 	$(MAKE) signoff-grade GRADE=$$grade || status=1; \
 	$(MAKE) signoff-eco GRADE=$$grade || status=1; \
+	$(MAKE) signoff-eco2 GRADE=$$grade || status=1; \
 	exit $$status
 
 # One grade, the one that GRADE names
@@ -506,7 +510,7 @@ eco1-check-views: | build
 eco1-check-views-damage: | build
 	$(MAKE) check-views-damage $(ECO_VIEWS)
 
-# A release run: the whole sign-off of the four levels, then the release bars
+# A release run: the whole sign-off of the six levels, then the release bars
 # on the same builds, in folders of their own, a grade's two levels after
 # each other and the grades side by side.
 .PHONY: release release-850 release-1ghz
@@ -521,6 +525,7 @@ release-850 release-1ghz: | build
 	level=tdmr$${grade:+_$$grade}; build=build$${grade:+/$$grade}; \
 	signoff run signoff/$$level.toml -j 7 --out $$build/signoff/release --release || status=1; \
 	signoff run signoff/$${level}_eco1.toml -j 7 --out $$build/eco1/signoff/release --release || status=1; \
+	signoff run signoff/$${level}_eco2.toml -j 7 --out $$build/eco2/signoff/release --release || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -726,6 +731,62 @@ reset-sweep-minimum: reset-sweep-bench
 	$(SWEEP_RUN) --period 1.0 --out $(SWEEP_OUT)/minimum-1ghz || status=1; \
 	exit $$status
 
+# ============================================================================
+# Release 1.3: leakage recovery by threshold voltage on each ECO layout
+# ============================================================================
+
+include flow/eco2.mk
+
+# The recovery level of the grade that GRADE names, with the ECO level's
+# checks on its netlist and views, and its own on the GDS and the leakage
+.PHONY: signoff-eco2
+signoff-eco2: | build
+	$(MAKE) eco2
+	@status=0; \
+	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_RUN_CORES) --out $(ECO2)/signoff/$(ECO2_NAME) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(ECO2)/final/tdmr.v CHECK_RTL=$(ECO_SRC)/rtl \
+	  CHECK_DESIGN=design$(if $(GRADE),_$(GRADE))_eco1.json CHECK_WORK=$(ECO2)/verif || status=1; \
+	$(MAKE) targets TARGETS_GRADE=$(ECO2_LEVEL) TARGETS_DIR=$(ECO2)/targets || status=1; \
+	$(MAKE) eco2-check-views || status=1; \
+	$(MAKE) eco2-gds-check || status=1; \
+	$(MAKE) eco2-leakage || status=1; \
+	$(MAKE) eco2-picture || status=1; \
+	exit $$status
+
+# The view checks on the recovery level's views, whose LEF must equal the
+# ECO level's byte for byte, and the damage run on copies of them
+ECO2_VIEWS = FLOW_THRESHOLDS=all VIEWS_WORK=$(ECO2)/views_check \
+             VIEWS_ARGS="--handoff $(ECO2)/handoff --final $(ECO2)/final \
+             --constraints $(ECO_CONSTRAINT_DIR) --reference-lef $(HANDOFF)/tdmr.lef"
+
+.PHONY: eco2-check-views eco2-check-views-damage eco2-arcs
+eco2-check-views: | build
+	cmp $(ECO2_HANDOFF)/tdmr.lef $(ECO_HANDOFF)/tdmr.lef
+	$(MAKE) check-views $(ECO2_VIEWS)
+
+eco2-check-views-damage: | build
+	$(MAKE) check-views-damage $(ECO2_VIEWS)
+
+# The port arcs of the recovery level's models against the ECO level's
+eco2-arcs: | build
+	@for corner in ss ff; do echo "corner $$corner"; \
+	  python3 scripts/liberty_diff.py $(ECO_HANDOFF)/tdmr_$$corner.lib $(ECO2_HANDOFF)/tdmr_$$corner.lib || exit 1; done
+
+# Eight further DRC draws on the recovery level's layout
+.PHONY: eco2-drc-draws
+eco2-drc-draws: | build
+	$(call drc_draws,$(ECO2_NAME),$(ECO2)/drc)
+
+# The recovery level's layout with each cell coloured by its threshold
+.PHONY: eco2-picture
+eco2-picture: runs/layout$(PICTURE)-eco2.png
+
+runs/layout$(PICTURE)-eco2.png: $(ECO2_FINAL)/tdmr.def scripts/threshold_image.py scripts/units_dump.tcl
+	UNITS_DB=$(ECO2_FINAL)/tdmr.odb UNITS_DUMP=$(ECO2_FLOW)/units.txt $(PNR) scripts/units_dump.tcl > $(ECO2_FLOW)/units.log 2>&1 \
+	  || (tail -n 20 $(ECO2_FLOW)/units.log; exit 1)
+	cd scripts && python3 threshold_image.py $(CURDIR)/$(ECO2_FLOW)/units.txt --image $(CURDIR)/$(ECO2_FLOW)/layout.png
+	convert $(ECO2_FLOW)/layout.png -colors 32 -define png:exclude-chunks=date,time $@
+
 # ----------------------------------------------------------------------------
 # Leakage
 # ----------------------------------------------------------------------------
@@ -741,7 +802,7 @@ LEAK_OUT    ?= $(LEAK_LEVEL)/leakage
 LEAK_DUMP    = UNITS_DB=$(1)/final/tdmr.odb UNITS_DUMP=$(2) $(PNR) scripts/units_dump.tcl > $(2).log 2>&1 \
                || (tail -n 20 $(2).log; exit 1)
 
-.PHONY: leakage
+.PHONY: leakage eco2-leakage
 leakage: | build
 	@mkdir -p $(LEAK_OUT)
 	$(call LEAK_DUMP,$(LEAK_LEVEL),$(LEAK_OUT)/units.txt)
@@ -751,3 +812,16 @@ leakage: | build
 	  $(if $(LEAK_BEFORE),--before $(LEAK_BEFORE)/final/tdmr.def $(LEAK_OUT)/before_units.txt $(LEAK_BEFORE)/targets/report.txt) \
 	  > $(LEAK_OUT)/report.txt
 	@grep '^LEAKAGE' $(LEAK_OUT)/report.txt
+
+# The recovery level against its start
+eco2-leakage: | build
+	$(MAKE) leakage LEAK_LEVEL=$(ECO2) LEAK_BEFORE=$(ECO)
+
+# The recovery level's GDS against the ECO level's, threshold swaps only,
+# and the same check on swapped and damaged copies of the ECO level's GDS
+.PHONY: eco2-gds-check eco2-gds-check-damage
+eco2-gds-check: | build
+	python3 scripts/gds_threshold_diff.py $(ECO_FINAL)/tdmr.gds $(ECO2_FINAL)/tdmr.gds
+
+eco2-gds-check-damage: | build
+	python3 scripts/gds_threshold_diff.py --self-test $(ECO_FINAL)/tdmr.gds $(ECO2)/gds_check_damage

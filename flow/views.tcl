@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] thresholds.tcl]
 
 set corner      $::env(FLOW_VIEW_CORNER)
 set final_dir   $::env(FLOW_FINAL)

@@ -5,6 +5,7 @@
 if {[catch {
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow thresholds.tcl]
 
 set_thread_count 4
 

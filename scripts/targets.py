@@ -47,6 +47,16 @@ for _grade, _build in (("", "build"), ("1ghz", "build/1ghz")):
         placed=f"{_build}/eco1/final/tdmr.def",
         plusargs=["+cases=build/eco1/src/tests/cases"],
     )
+
+# The leakage recovery of release 1.3 changes only thresholds on the ECO
+# layout, so each such level is its ECO level in a folder of its own.
+for _grade, _build in (("", "build"), ("1ghz", "build/1ghz")):
+    _eco1 = GRADES[f"{_grade}_eco1".lstrip("_")]
+    GRADES[f"{_grade}_eco2".lstrip("_")] = dict(
+        _eco1,
+        build=f"{_build}/eco2",
+        placed=f"{_build}/eco2/final/tdmr.def",
+    )
 GRADE = GRADES[""]
 BUILD = os.path.join(ROOT, GRADE["build"])
 
@@ -533,7 +543,7 @@ def arguments_of():
     parser.add_argument("--saif-active", help="net activity of the active window, instead of a run")
     parser.add_argument("--saif-held", help="net activity of the held window, instead of a run")
     parser.add_argument("--only", help="comma-separated measures: " + ", ".join(MEASURES))
-    parser.add_argument("--grade", default="", choices=sorted(GRADES), help="speed grade: empty or 1ghz, or an ECO level: eco1, 1ghz_eco1")
+    parser.add_argument("--grade", default="", choices=sorted(GRADES), help="speed grade: empty or 1ghz, or an ECO level: eco1, 1ghz_eco1, eco2, 1ghz_eco2")
     parser.add_argument("--work", help="work folder (default: the grade's build folder, targets)")
     parser.add_argument("--report")
     return parser.parse_args()
