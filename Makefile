@@ -345,25 +345,78 @@ bench: | build
 early: $(FLOW)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
-# The checks of every landing: the 850 MHz block through placement, the
-# bench of the 1.0 GHz grade at its period, and for each ECO level the
-# patch applied, its bench, and its constraints on its synthesized netlist
-ci: | build
-	python3 scripts/reset_lengths.py --check
-	$(MAKE) model
-	signoff run signoff/tdmr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
-	signoff run signoff/tdmr_1ghz.toml --only lock,design,bench --out build/signoff/ci-1ghz -j $(SIGNOFF_CORES)
-	$(MAKE) ci-flow equiv-flow place check-floorplan GRADE=
-	$(MAKE) early GRADE=
-	$(MAKE) eco1-model
-	$(MAKE) ci-eco GRADE=
-	$(MAKE) ci-eco GRADE=1ghz
+# The checks of every landing: the bench, coverage and mutants of the 850
+# MHz block, the bench of the 1.0 GHz grade at its period, each grade
+# through placement with its early sign-off run, and for each ECO level the
+# patch applied, its bench, and its constraints on its synthesized netlist.
+# Every step runs whose inputs can be made, any failure fails the target,
+# and each step's times go to build/ci-times.txt.
+CI_STEPS        := build/ci-steps.txt
+CI_TIMES        := build/ci-times.txt
+CI_STEP          = sh scripts/ci_step.sh $(CI_STEPS)
+CI_SOURCE_CORES := 7
+CI_ECO          ?= yes
 
-.PHONY: ci-eco eco1-model
+# Each grade's stamp can renew the shared patched copy, which is then
+# removed and made again, so it is made here for both grades before the
+# lanes start. The lanes keep to the machine's 15 cores: the sources'
+# sign-off run takes 7 and each grade's runs 4, with the flow's short
+# stages at their own thread counts in between.
+ci: | build
+	@rm -f $(CI_STEPS); status=0; eco=yes; \
+	$(CI_STEP) reset-lengths python3 scripts/reset_lengths.py --check || status=1; \
+	$(CI_STEP) eco1-src $(MAKE) eco1-src GRADE= || { status=1; eco=no; }; \
+	$(CI_STEP) eco1-src-1ghz $(MAKE) eco1-src GRADE=1ghz || { status=1; eco=no; }; \
+	$(MAKE) -j 3 -k --output-sync=recurse ci-sources ci-850 ci-1ghz CI_ECO=$$eco || status=1; \
+	$(CI_STEP) | tee $(CI_TIMES); \
+	exit $$status
+
+# CI lanes
+.PHONY: ci-sources ci-850 ci-1ghz
+ci-sources: | build
+	@$(CI_STEP) bench-850 signoff run signoff/tdmr.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci -j $(CI_SOURCE_CORES)
+
+ci-850: | build
+	@status=0; \
+	$(CI_STEP) model $(MAKE) model || status=1; \
+	$(CI_STEP) flow-850 $(MAKE) ci-flow equiv-flow place check-floorplan GRADE= || status=1; \
+	$(CI_STEP) early-850 $(MAKE) early GRADE= || status=1; \
+	if [ "$(CI_ECO)" = yes ]; then \
+	  $(CI_STEP) eco1-model $(MAKE) eco1-model GRADE= || status=1; \
+	  $(CI_STEP) eco1-850 $(MAKE) ci-eco GRADE= || status=1; \
+	  $(CI_STEP) eco2-850 $(MAKE) ci-eco2 GRADE= || status=1; \
+	else echo "the ECO steps at 850 MHz did not run: no patched sources"; status=1; fi; \
+	exit $$status
+
+ci-1ghz: | build
+	@status=0; \
+	$(CI_STEP) bench-1ghz signoff run signoff/tdmr_1ghz.toml --only lock,design,bench \
+	  --out build/signoff/ci-1ghz -j $(SIGNOFF_CORES) || status=1; \
+	$(CI_STEP) flow-1ghz $(MAKE) place GRADE=1ghz || status=1; \
+	$(CI_STEP) early-1ghz $(MAKE) early GRADE=1ghz || status=1; \
+	if [ "$(CI_ECO)" = yes ]; then \
+	  $(CI_STEP) eco1-1ghz $(MAKE) ci-eco GRADE=1ghz || status=1; \
+	  $(CI_STEP) eco2-1ghz $(MAKE) ci-eco2 GRADE=1ghz || status=1; \
+	else echo "the ECO steps at 1.0 GHz did not run: no patched sources"; status=1; fi; \
+	exit $$status
+
+# The ECO level of the grade that GRADE names, and its second level, which
+# keeps the first's sources and synthesized netlist
+.PHONY: ci-eco ci-eco2 eco1-model
 ci-eco: | build
-	$(MAKE) eco1-synth
-	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO)/signoff/ci -j $(SIGNOFF_CORES)
-	signoff run signoff/$(ECO_NAME).toml --early $(ECO)/synth/tdmr.v --out $(ECO)/signoff/early -j $(SIGNOFF_CORES)
+	@status=0; \
+	signoff run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(ECO)/signoff/ci -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) eco1-synth && \
+	signoff run signoff/$(ECO_NAME).toml --early $(ECO)/synth/tdmr.v --out $(ECO)/signoff/early -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
+
+ci-eco2: | build
+	@status=0; \
+	signoff run signoff/$(ECO2_NAME).toml --only lock,design,bench --out $(ECO2)/signoff/ci -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) eco1-synth && \
+	signoff run signoff/$(ECO2_NAME).toml --early $(ECO)/synth/tdmr.v --out $(ECO2)/signoff/early -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
 
 # The patched model's self-checks, and the patched cases against a fresh
 # generation by the patched generator
