@@ -847,10 +847,11 @@ runs/layout$(PICTURE)-eco2.png: $(ECO2_FINAL)/tdmr.def scripts/threshold_image.p
 # Standard-cell leakage of a level by threshold class and unit, beside its
 # held-power ratio. LEAK_LEVEL is the level's build folder and LEAK_BEFORE,
 # when set, an earlier level to compare it with. Each level needs its
-# targets report. The instance dumps are written afresh, so that they match
-# the layouts.
+# targets report, and LEAK_CELLS may give a recovery's cell table. The
+# instance dumps are written afresh, so that they match the layouts.
 LEAK_LEVEL  ?= $(BUILD)
 LEAK_BEFORE ?=
+LEAK_CELLS  ?=
 LEAK_OUT    ?= $(LEAK_LEVEL)/leakage
 LEAK_DUMP    = UNITS_DB=$(1)/final/tdmr.odb UNITS_DUMP=$(2) $(PNR) scripts/units_dump.tcl > $(2).log 2>&1 \
                || (tail -n 20 $(2).log; exit 1)
@@ -863,12 +864,12 @@ leakage: | build
 	python3 scripts/leakage.py --def $(LEAK_LEVEL)/final/tdmr.def --units $(LEAK_OUT)/units.txt \
 	  --targets $(LEAK_LEVEL)/targets/report.txt --table $(LEAK_OUT)/units.tsv \
 	  $(if $(LEAK_BEFORE),--before $(LEAK_BEFORE)/final/tdmr.def $(LEAK_OUT)/before_units.txt $(LEAK_BEFORE)/targets/report.txt) \
-	  > $(LEAK_OUT)/report.txt
+	  $(if $(LEAK_CELLS),--cells $(LEAK_CELLS)) > $(LEAK_OUT)/report.txt
 	@grep '^LEAKAGE' $(LEAK_OUT)/report.txt
 
 # The recovery level against its start
 eco2-leakage: | build
-	$(MAKE) leakage LEAK_LEVEL=$(ECO2) LEAK_BEFORE=$(ECO)
+	$(MAKE) leakage LEAK_LEVEL=$(ECO2) LEAK_BEFORE=$(ECO) LEAK_CELLS=$(ECO2_FLOW)/eco2_cells.tsv
 
 # The recovery level's GDS against the ECO level's, threshold swaps only,
 # and the same check on swapped and damaged copies of the ECO level's GDS

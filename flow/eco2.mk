@@ -61,16 +61,17 @@ $(ECO2_FLOW)/eco2.odb: $(ECO2_STAMPS)/eco2-recover.sha
 # Final views and GDS
 # ----------------------------------------------------------------------------
 
-# No wire moves, so the final extraction must equal the start's.
+# No wire moves, so the final extraction must give every net the start's
+# connections, elements and total capacitance.
 eco2-final: $(ECO2_FINAL)/tdmr.def
 
 $(ECO2_STAMPS)/eco2-final.sha: $(ECO2_FLOW)/eco2.odb FORCE
-	$(call hash,eco2-final,$(ECO2_FLOW)/eco2.odb flow/eco2_final.tcl $(ECO2_SCRIPTS))
+	$(call hash,eco2-final,$(ECO2_FLOW)/eco2.odb flow/eco2_final.tcl scripts/spef_compare.py $(ECO2_SCRIPTS))
 
 $(ECO2_FINAL)/tdmr.def: $(ECO2_STAMPS)/eco2-final.sha
 	@mkdir -p $(ECO2_FINAL)
 	$(call eco2_layout,eco2_final)
-	cmp $(ECO2_FLOW)/final.spef $(ECO_FINAL)/tdmr.spef
+	python3 scripts/spef_compare.py $(ECO_FINAL)/tdmr.spef $(ECO2_FLOW)/final.spef
 	cp $(ECO2_FLOW)/final.spef $(ECO2_FINAL)/tdmr.spef
 
 eco2-gds: $(ECO2_FINAL)/tdmr.gds

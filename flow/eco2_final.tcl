@@ -32,8 +32,8 @@ write_verilog -remove_cells [dict keys $physical_masters] $final_dir/tdmr.v
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 
-# No wire moved, so the extraction must give the start's parasitics; the
-# stage compares the two files after this script.
+# No wire moved, so the stage compares this extraction with the start's
+# after the script.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef

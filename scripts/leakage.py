@@ -466,6 +466,65 @@ def report(layouts, libraries_used, out, table):
 # ----------------------------------------------------------------------------
 
 
+# ----------------------------------------------------------------------------
+# Cells left below RVT
+# ----------------------------------------------------------------------------
+
+
+def stopped(layout, cells_path, out):
+    """The recovery's cell table (flow/eco2.tcl) against the layout: the
+    cells left below RVT by unit, with what stopped each and the worst
+    setup slack through it before the recovery, in ps."""
+    rows = {row["name"]: row for row in layout.rows}
+    with open(need(cells_path, "cell table")) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["instance", "start", "final", "slack_ps", "stopped_by"]:
+            raise Failure(f"{cells_path}: unexpected header {header}")
+        table = {}
+        for number, text in enumerate(handle, 2):
+            fields = text.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                raise Failure(f"{cells_path}:{number}: unparsed line")
+            name, start, final, slack, stop = fields
+            if name not in rows:
+                raise Failure(f"{cells_path}:{number}: {name} is not a logic cell of {layout.def_path}")
+            if rows[name]["master"] != final:
+                raise Failure(f"{cells_path}:{number}: {name} is a {rows[name]['master']} in the layout, not {final}")
+            table[name] = (float(slack), stop.split(" ")[0] if stop else "")
+
+    groups = {}
+    for row in layout.rows:
+        if row["threshold"] == SWAP_TO:
+            continue
+        entry = groups.setdefault(row["group"], {"cells": 0, "setup": 0, "hold": 0, "kept": 0, "slacks": []})
+        entry["cells"] += 1
+        if row["name"] not in table:
+            if not row["kept"]:
+                raise Failure(f"{row['name']} is below RVT, neither kept nor in {cells_path}")
+            entry["kept"] += 1
+            continue
+        slack, side = table[row["name"]]
+        if side not in ("setup", "hold"):
+            raise Failure(f"{cells_path}: {row['name']} is below RVT with no stop recorded")
+        entry[side] += 1
+        entry["slacks"].append(slack)
+
+    print("# Cells left below RVT by unit: stopped by the setup or hold guard, or kept by rule;", file=out)
+    print("# slack: worst setup slack through the cell before the recovery, ps (min, median)", file=out)
+    order = groups_of(layout)
+    for group in order:
+        if group not in groups:
+            continue
+        entry = groups[group]
+        slacks = sorted(entry["slacks"])
+        figures = f"slack {slacks[0]:.1f} {slacks[len(slacks) // 2]:.1f}" if slacks else "slack - -"
+        print(f"LEAKAGE below_rvt {group} cells {entry['cells']} setup {entry['setup']} hold {entry['hold']} "
+              f"kept {entry['kept']} {figures}", file=out)
+    total = {key: sum(entry[key] for entry in groups.values()) for key in ("cells", "setup", "hold", "kept")}
+    print(f"LEAKAGE below_rvt total cells {total['cells']} setup {total['setup']} hold {total['hold']} "
+          f"kept {total['kept']}", file=out)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -474,6 +533,7 @@ def main():
     parser.add_argument("--before", nargs=3, metavar=("DEF", "UNITS", "TARGETS"))
     parser.add_argument("--liberty-dir")
     parser.add_argument("--table")
+    parser.add_argument("--cells", help="the recovery's cell table, for the cells left below RVT")
     arguments = parser.parse_args()
 
     try:
@@ -501,6 +561,8 @@ def main():
                 report(layouts, files, sys.stdout, table)
         else:
             report(layouts, files, sys.stdout, None)
+        if arguments.cells:
+            stopped(layouts[-1], arguments.cells, sys.stdout)
     except (Failure, OSError) as error:
         print(f"LEAKAGE ERROR {error}", file=sys.stderr)
         sys.exit(1)
