@@ -15,28 +15,65 @@ set start_limits [list [sta::max_slew_violation_count] [sta::max_capacitance_vio
 # ----------------------------------------------------------------------------
 
 # Setup keeps the smaller of the start's worst slack and 2% of the channel
-# period, the margin that the specification gives the recovery. Hold keeps
-# the start's worst slack in every scene. Both are read by this timer, which
-# gives the start's setup some 7 ps below sign-off's.
+# period, the margin that the specification gives the recovery. This timer
+# reads some paths up to 1 ps more kindly than sign-off and others 4 to 7
+# ps more harshly (run eco2-01), so the 2% is raised by a margin and
+# judged at every pin that a swap can move: a pin at or above the guard
+# must stay there, and one below it must not lose slack. The worst slack
+# of each setup scene must not fall below the smaller of the start's and
+# the guard, and hold keeps the start's worst slack in every scene, which
+# also covers the clock pins of a flip-flop that moves.
+set setup_margin 2.0
 set_mode func_slow
 set period [get_property [get_clocks clk_ch] period]
 set start_setup 1e30
 foreach scene $setup_scenes {
     set start_setup [expr {min($start_setup, [dict get $start $scene setup])}]
 }
-set setup_guard [expr {min($start_setup, 0.02 * $period)}]
-puts [format "ECO2 guard setup %.2f ps (start %.2f ps, 2%% of %.0f ps)" $setup_guard $start_setup $period]
+set setup_guard [expr {0.02 * $period + $setup_margin}]
+set worst_guard [expr {min($start_setup, $setup_guard)}]
+puts [format "ECO2 guard setup %.2f ps at each pin (2%% of %.0f ps and %.1f ps), worst %.2f ps (start %.2f ps)" \
+          $setup_guard $period $setup_margin $worst_guard $start_setup]
 foreach {scene mode role} $scenes {
     set hold_guard($scene) [dict get $start $scene hold]
     puts [format "ECO2 guard hold %s %.2f ps" $scene $hold_guard($scene)]
 }
 
-# The first scene that breaks the guard, with its slack, or nothing
-proc broken {} {
-    global scenes setup_scenes setup_guard hold_guard
+# The pins whose setup slack a swap of the cell can move: its own, and the
+# drivers of the nets that it reads, whose load changes
+proc guarded_pins {name} {
+    set pins [get_pins -of_objects [get_cells $name]]
+    foreach pin $pins {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+            lappend pins $driver
+        }
+    }
+    return $pins
+}
+
+proc pin_slacks {pins} {
+    set slacks {}
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        lappend slacks [expr {$slack eq "" || $slack eq "INF" ? 1e30 : $slack}]
+    }
+    return $slacks
+}
+
+# The first guard that the design breaks, with the slack, or nothing
+proc broken {pins before} {
+    global scenes setup_scenes setup_guard worst_guard hold_guard
+    foreach pin $pins was $before now [pin_slacks $pins] {
+        if {$now < min($was, $setup_guard) - 0.001} {
+            return [format "setup %s %.2f" [get_full_name $pin] $now]
+        }
+    }
     foreach scene $setup_scenes {
         set slack [worst_slack -max -scene $scene]
-        if {$slack < $setup_guard} {
+        if {$slack < $worst_guard} {
             return [format "setup %s %.2f" $scene $slack]
         }
     }
@@ -140,9 +177,11 @@ foreach candidate $candidates {
     set targets [expr {$flavour eq "SL" ? {R L} : {R}}]
     set final $before
     set stopped ""
+    set pins [guarded_pins $name]
+    set slacks [pin_slacks $pins]
     foreach target $targets {
         replace_cell $name $stem$target
-        set failure [broken]
+        set failure [broken $pins $slacks]
         if {$failure eq ""} {
             set final $stem$target
             break
@@ -159,7 +198,8 @@ foreach candidate $candidates {
     if {![string match *_R $final]} {
         dict incr stops [lindex $stopped 0]
     }
-    puts $table [format "%s\t%s\t%s\t%.2f\t%s" $name $before $final $slack $stopped]
+    puts $table [format "%s\t%s\t%s\t%s\t%s" $name $before $final \
+                     [expr {$slack >= 1e29 ? "inf" : [format %.2f $slack]}] $stopped]
     incr tried
     if {$tried % 5000 == 0} {
         puts "ECO2 tried $tried cells in [expr {[clock seconds] - $began}] s"
@@ -181,8 +221,15 @@ dict for {side count} $stops {
 set final [report_scene_slacks final]
 set final_limits [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
                       [sta::max_fanout_violation_count]]
-if {[broken] ne ""} {
-    error "the recovery broke its guard: [broken]"
+foreach scene $setup_scenes {
+    if {[dict get $final $scene setup] < $worst_guard} {
+        error "the recovery broke its guard in $scene"
+    }
+}
+foreach {scene mode role} $scenes {
+    if {[dict get $final $scene hold] < $hold_guard($scene)} {
+        error "the recovery broke its guard in $scene"
+    }
 }
 foreach start_count $start_limits final_count $final_limits {
     if {$final_count > $start_count} {

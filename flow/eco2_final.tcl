@@ -11,6 +11,34 @@ set final_dir $::env(FLOW_FINAL)
 file mkdir $final_dir
 
 # ----------------------------------------------------------------------------
+# Kept thresholds
+# ----------------------------------------------------------------------------
+
+# Both starts build the clock-tree buffers and the synchroniser flip-flops
+# below RVT, and the recovery must leave them so.
+set moved {}
+foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_R $master] || [string match ICG* $master]} {
+        continue
+    }
+    if {[regexp {\.u_[a-z0-9_]*sync[0-9]*\.(first_stage|q)\$} $name]} {
+        lappend moved "$name ($master)"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend moved "$name ($master)"
+        }
+    }
+}
+if {[llength $moved]} {
+    error "kept cells moved to RVT: [join [lrange $moved 0 4] {, }]"
+}
+puts "ECO2 kept cells: no clock-tree buffer or synchroniser flip-flop is RVT"
+
+# ----------------------------------------------------------------------------
 # Final views
 # ----------------------------------------------------------------------------
 
