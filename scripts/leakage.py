@@ -23,6 +23,7 @@ SWAP_TO = "RVT"
 # they are counted apart and any figure Liberty does give them is shown.
 PHYSICAL = ("TAPCELL_ASAP7_75t_", "FILLER_ASAP7_75t_", "FILLERxp5_ASAP7_75t_")
 MEMORIES = ("fakeregfile_", "fakeram_")
+TIE_CELLS = ("TIEHI", "TIELO")
 
 # The two registers of every sync_2ff instance
 SYNCHRONISER = re.compile(r"(^|\.)u_\w*_sync\d*\.(first_stage|q)\$")
@@ -496,12 +497,17 @@ def stopped(layout, cells_path, out):
     for row in layout.rows:
         if row["threshold"] == SWAP_TO:
             continue
-        entry = groups.setdefault(row["group"], {"cells": 0, "setup": 0, "hold": 0, "kept": 0, "slacks": []})
+        entry = groups.setdefault(row["group"], {"cells": 0, "setup": 0, "hold": 0, "kept": 0, "tie": 0,
+                                                 "slacks": []})
         entry["cells"] += 1
         if row["name"] not in table:
-            if not row["kept"]:
-                raise Failure(f"{row['name']} is below RVT, neither kept nor in {cells_path}")
-            entry["kept"] += 1
+            # The recovery tries logic cells only, so the tie cells stay too.
+            if row["master"].startswith(TIE_CELLS):
+                entry["tie"] += 1
+            elif row["kept"]:
+                entry["kept"] += 1
+            else:
+                raise Failure(f"{row['name']} is below RVT, neither kept, a tie cell nor in {cells_path}")
             continue
         slack, side = table[row["name"]]
         if side not in ("setup", "hold"):
@@ -509,7 +515,8 @@ def stopped(layout, cells_path, out):
         entry[side] += 1
         entry["slacks"].append(slack)
 
-    print("# Cells left below RVT by unit: stopped by the setup or hold guard, or kept by rule;", file=out)
+    print("# Cells left below RVT by unit: stopped by the setup or hold guard, kept by rule, or tie cells", file=out)
+    print("# that the recovery does not try;", file=out)
     print("# slack: worst setup slack through the cell before the recovery, ps (min, median)", file=out)
     order = groups_of(layout)
     for group in order:
@@ -519,10 +526,10 @@ def stopped(layout, cells_path, out):
         slacks = sorted(entry["slacks"])
         figures = f"slack {slacks[0]:.1f} {slacks[len(slacks) // 2]:.1f}" if slacks else "slack - -"
         print(f"LEAKAGE below_rvt {group} cells {entry['cells']} setup {entry['setup']} hold {entry['hold']} "
-              f"kept {entry['kept']} {figures}", file=out)
-    total = {key: sum(entry[key] for entry in groups.values()) for key in ("cells", "setup", "hold", "kept")}
+              f"kept {entry['kept']} tie {entry['tie']} {figures}", file=out)
+    total = {key: sum(entry[key] for entry in groups.values()) for key in ("cells", "setup", "hold", "kept", "tie")}
     print(f"LEAKAGE below_rvt total cells {total['cells']} setup {total['setup']} hold {total['hold']} "
-          f"kept {total['kept']}", file=out)
+          f"kept {total['kept']} tie {total['tie']}", file=out)
 
 
 def main():
