@@ -211,3 +211,48 @@ B3   gap      In a simulation without delays edge 1 always   None in the design;
 B4   note     The apply edge is not visible at the ports.    Reads during a handshake accept either value   Not covered beyond the
                                                              until ``busy`` clears.                         ``busy`` rule
 ==== ======== ============================================== ============================================== ==============================
+
+4 Release 1.3: leakage recovery
+===============================
+
+The hazards of moving cells to a higher threshold on a signed-off layout
+were listed before the recovery stage was written, and those that its
+runs raised were added. Each is given in the following table with what
+the stage does about it and the test or run that covers it.
+
+==== ======== ============================================== ============================================== ==============================
+Id   Severity Hazard                                         Handling                                       Covered by
+==== ======== ============================================== ============================================== ==============================
+R1   error    A synchroniser flip-flop at a higher threshold The ``first_stage`` and ``q`` flip-flops of    The final stage fails if one
+              resolves metastability more slowly, which      every ``sync_2ff`` keep their threshold        is RVT (seen on a copy with
+              shortens the mean time between failures of its (specification, section 12.3), 14 per level.   one moved); sign-off
+              two stages.                                                                                   ``crossings``
+R2   error    A flip-flop that moves changes its clock pin   Hold is judged after every swap in each scene  Sign-off ``slack`` at SS, TT
+              load and clock-to-output, so hold at its       at the start's worst slack, and setup at the   and FF in both modes, and the
+              neighbours and at its D input moves, most at   cell's own pins and its drivers.               ``hold_slack_ns`` goal (run
+              FF.                                                                                           release-1.3)
+R3   error    The shift mode has its own paths (scan in to   The ``shift`` scenes at SS and FF are part of  ``make scan-shift`` on the
+              ``SI``), and hold there rests on hold buffers  the guard.                                     recovery netlist; sign-off
+              that the recovery may move.                                                                   ``slack`` in ``shift``
+R4   error    A swapped cell whose metal or pins differed    Only masters of the same function and size are ``make eco2-gds-check`` (seen
+              would change the wiring, and threshold layers  swapped, by name.                              to fail on a moved cell, a
+              in the wrong place would break the DRC deck.                                                  changed wire and an added
+                                                                                                            shape); sign-off ``frozen`` on
+                                                                                                            every routing and via layer,
+                                                                                                            ``lvs`` and ``drc``; eight
+                                                                                                            further DRC draws a level
+R5   error    The stage's timer and sign-off differ by path: Run eco2-01, attempt 1 failed the 1.0 GHz      Sign-off ``setup_slack_ns``
+              the start's worst path reads 4 to 7 ps lower   setup goal at +15.8 ps. The guard is now 2% of goal at both grades
+              in the stage, a port path 0.9 ps higher.       the period plus 2 ps, judged at each pin that
+                                                             a swap can move.
+R6   gap      The pins of a moved flip-flop's neighbours on  The worst slack of each scene is judged after  Sign-off ``slack``
+              the same clock buffer are not judged one by    every swap.
+              one.
+R7   note     The kit's SS RVT views of ``XOR2x1``,          None needed, because only the stage's SS hold  Sign-off times each corner in
+              ``XOR2x2`` and ``XNOR2x2`` lack an arc group   of those cells can read early.                 a session of its own
+              that their FF views have, and the stage's
+              timer fills it from the FF tables.
+R8   note     The port arcs of the models slow by up to 197  Every port budget still holds at sign-off, and Sign-off ``constrained`` and
+              ps (AHB setup at SS), and the input hold arcs  the integration notes (section 13) list the    ``slack``; the view checks
+              fall.                                          changes.                                       ``make eco2-check-views``
+==== ======== ============================================== ============================================== ==============================

@@ -462,3 +462,53 @@ SLVT share           0%             0%             8.82%          8.80%
 loop latency         17 cycles      17 cycles      17 cycles      17 cycles
 throughput           1.7007 Gb/s    1.7007 Gb/s    2.0000 Gb/s    2.0000 Gb/s
 ==================== ============== ============== ============== ==================
+
+13 Release 1.3: the recovery levels
+===================================
+
+Release 1.3 recovers standard-cell leakage on the ECO layout of each grade
+by moving cells to a higher threshold voltage where timing allows
+(specification, section 12). The recovery levels are ``tdmr_eco2`` (850
+MHz) and ``tdmr_1ghz_eco2`` (1.0 GHz). Each has its ECO level's function,
+ports, pins, outline, placement, wiring and clock tree, so it replaces the
+ECO level on the chip unchanged, and its hand-off LEF equals the ECO
+level's byte for byte. Its views are written to ``build/eco2/handoff/`` and
+``build/1ghz/eco2/handoff/`` with the names of section 2, from the ECO
+level's constraints. The GDS differs from the ECO level's only in the
+names of the moved cells and their threshold layers (``make
+eco2-gds-check``). Software sees no change.
+
+What changes for the chip is the timing of the models. The port registers,
+the port and hold buffers of the inputs and the scan flip-flops may move
+to RVT like any other cell, so their arcs become slower, while every port
+budget of section 6 still holds at sign-off. The largest change of each
+kind of arc at the first point of its table (``make eco2-arcs``) is given
+in the following table in ps. The clock-tree path arcs, which the table
+does not name, move by less than 0.3 ps.
+
+===================================== ================= =================
+Arcs                                  850 MHz, SS / FF  1.0 GHz, SS / FF
+===================================== ================= =================
+clock to ``afe_phase*``               +42.8 / +14.2     +36.5 / +12.3
+clock to ``sd_*``                     +54.8 / +17.6     +52.8 / +16.8
+clock to ``ahb_hrdata``,              +48.2 / +16.0     +46.9 / +15.2
+``ahb_hreadyout``, ``ahb_hresp``
+clock to ``scan_out``                 +84.2 / +27.4     +124.4 / +39.8
+setup of ``afe_sample*``              +39.9 / +13.2     +29.6 / +11.5
+setup of ``fmt_hold``                 +59.5 / +20.5     +53.7 / +18.4
+setup of the AHB address-phase        +197.0 / +64.4    +191.2 / +62.2
+inputs
+setup of ``ahb_hwdata``               +52.8 / +15.8     +57.8 / +17.3
+setup of ``scan_in``                  +34.9 / +9.9      +36.0 / +10.4
+hold of the inputs                    -62.7 / -23.3     -67.7 / -24.9
+minimum pulse width, ``clk_ch``       +27.2 / +6.9      +27.2 / 0
+minimum pulse width, ``clk_fab``      +15.4 / +4.4      +15.5 / +3.8
+minimum period, ``clk_ch``            +24.5 / +7.7      -1.3 / -1.0
+minimum period, ``clk_fab``           +203.4 / +66.3    +206.0 / +67.4
+===================================== ================= =================
+
+The hold arcs of the inputs fall, so the chip gains hold margin there.
+The AHB address-phase inputs are ``ahb_haddr``, ``ahb_hwrite``,
+``ahb_hsize``, ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready``, whose
+registers have the most slack of the block, 1.1 ns of budget against a
+2.5 ns period. The arcs are those of the views of run eco2-01, attempt 2.

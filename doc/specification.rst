@@ -906,6 +906,8 @@ instantiated clock gates RVT), so that the tree and the hold buffers keep
 their delays and SLVT serves only late logic. Synthesis chooses the
 threshold of each cell by its slack. SLVT leaks several times more than
 LVT, and the held standard-cell power stays limited to 15% of full load.
+Release 1.3 recovers leakage on the ECO layout of both grades (section
+12).
 
 10.3 Supply
 -----------
@@ -945,3 +947,125 @@ Figure                              Value          Run
 decision latency L (active edges)   329            testbench workload
 loop latency (cycles)               17             testbench latency
 =================================== ============== ===================
+
+12 Threshold plan
+=================
+
+12.1 What the flow builds
+-------------------------
+
+The flow builds both grades for timing first. Every logic cell,
+flip-flop, clock buffer and hold buffer of the 850 MHz block is LVT. The
+instantiated clock gates (``ICGx2``) are RVT, the only RVT cells of the
+layout. The 1.0 GHz grade adds SLVT logic cells where synthesis needs
+their speed (section 10.2). The kit's RVT, LVT and SLVT cells of one
+function and size have the same footprint, pins and metal, and differ
+only in their threshold layers, so any cell can change threshold on a
+routed layout without moving a cell or a wire.
+
+At SS and 100 C an LVT cell leaks about seven times as much as its RVT
+twin, and an SLVT cell about six times as much again. Leakage is about
+half of the held standard-cell power at SS (run leak-01), and the SLVT
+cells of the 1.0 GHz grade, 8.8% of its cells, carry 32% of its leakage.
+
+12.2 Recovery
+-------------
+
+Release 1.3 makes a second ECO level of each grade, ``tdmr_eco2`` and
+``tdmr_1ghz_eco2``, from the ECO layout of release 1.2.1 (``make eco2``,
+``flow/eco2.tcl``). The stage reads the routed database with its
+extracted parasitics and the Liberty of all three thresholds, and takes
+the logic cells in the order of the worst setup slack at any of their
+pins, most slack first. Each cell is moved to RVT, and an SLVT cell that
+cannot be RVT to LVT. The timer judges each swap at once in the scenes of
+sign-off (setup at SS with the 5% derate, hold at SS and FF, ``func`` and
+``shift``), and a swap that breaks the guard of section 12.4 is taken
+back. Nothing is added, removed, moved or routed again.
+
+12.3 Cells that keep their threshold
+------------------------------------
+
+The following cells keep their threshold, each for the reason given in
+the table.
+
+=============================== =========================================================
+Cells                           Reason
+=============================== =========================================================
+clock-tree buffers              The tree is frozen, and a slower buffer would move every
+                                arrival below it and the skew that hold depends on.
+clock gates (``ICG*``)          They are part of the tree, and are RVT already.
+synchroniser flip-flops         A higher threshold resolves metastability more slowly,
+(``first_stage`` and ``q`` of   which shortens the mean time between failures that the
+every ``sync_2ff``)             two stages give at the receiving clock.
+memories                        Macros, not standard cells.
+=============================== =========================================================
+
+Every other flip-flop may move, the port registers and the scan
+flip-flops included, as may the hold buffers and the cells that release
+1.2 added.
+
+12.4 Guard
+----------
+
+After the recovery the worst setup slack of each level must be at least
+the smaller of its start's and 2% of the channel period, +23.5 ps at
+850 MHz and +20.0 ps at 1.0 GHz, and the worst hold slack of every corner
+and mode no lower than the start's. The 1.0 GHz grade was signed off at
++20.9 ps, so 2% keeps it about where it stands. At 850 MHz the start has
++57.3 ps, and the guard spends the rest on leakage but keeps 2% of the
+period for what the block's own sign-off does not see, such as the chip's
+flat timing around the block, and for a later functional ECO, whose new
+paths need slack of their own (release 1.2 moved AHB arcs by up to
+5.8 ps).
+
+The stage applies the guard in its own timer, which reads some paths more
+kindly than sign-off and others more harshly: the start's worst setup
+slack is +50.0 ps there against +57.3 ps at sign-off at 850 MHz, and
++16.5 against +20.9 ps at 1.0 GHz, while a port path of the 1.0 GHz grade
+read +16.7 ps there and +15.8 ps at sign-off (run eco2-01). The guard is
+therefore 2% of the period plus 2 ps, judged at every pin whose slack a
+swap can move (the cell's own pins and the drivers of the nets that it
+reads). A pin at or above the guard must stay there, and a pin below it,
+such as the branch metric paths of the 1.0 GHz grade, must not lose
+slack. The worst slack of each setup scene must stay at the smaller of
+the start's and the guard, and hold is guarded in each scene at the
+start's worst slack. A flip-flop that moves changes the load of its clock
+buffer and so the arrival at its neighbours' clock pins. Those pins are
+not judged one by one, so only the worst slack of each scene, and the
+sign-off run, see that change.
+
+12.5 Result
+-----------
+
+The recovery moves 34,086 of the 850 MHz level's 41,472 candidate cells
+from LVT to RVT, and at 1.0 GHz 32,130 from LVT to RVT, 777 from SLVT to
+RVT and 626 from SLVT to LVT of 43,405. The standard-cell leakage at SS
+falls to 34.8% of the start's at 850 MHz (target at most 50%) and 48.6%
+at 1.0 GHz (target at most 75%), by Liberty's state-independent figures
+(``make eco2-leakage``, run release-1.3).
+
+Nearly all the cells that stay below RVT are stopped by the setup guard.
+The units with most such cells are given in the following table, with the worst and median setup slack
+through them before the recovery.
+
+=============== ============================ ============================
+Unit            850 MHz: cells, slack (ps)   1.0 GHz: cells, slack (ps)
+=============== ============================ ============================
+branch_metric   3,888, +50.0 / +75.9         5,255, +20.5 / +50.6
+acs             1,083, +64.9 / +134.7        1,670, +47.7 / +76.2
+equalizer0      532, +60.9 / +112.7          777, +29.0 / +61.6
+equalizer1      513, +54.5 / +125.4          679, +36.7 / +66.2
+timing_loop0    279, +69.9 / +88.0           461, +17.9 / +53.5
+timing_loop1    293, +65.6 / +92.3           473, +25.1 / +53.4
+exchange        276, +64.9 / +85.8           380, +47.7 / +69.5
+expected0       101, +54.5 / +78.4           120, +25.8 / +53.8
+expected1       107, +60.7 / +81.5           112, +21.5 / +56.5
+repair buffers  185, +50.0 / +88.4           210, +20.5 / +68.5
+traceback       73, +66.9 / +69.4            213, +16.5 / +51.6
+=============== ============================ ============================
+
+The hold guard stops 4 cells at 850 MHz, in the fabric side, and 104 at
+1.0 GHz, 73 of them in the traceback. The clock-tree buffers, clock gates and synchroniser
+flip-flops keep their threshold by rule, and the 264 tie cells of each
+level are not tried. At 1.0 GHz 2,474 SLVT cells remain (5.6% of the
+cells, against 8.8%), and they carry 47% of the remaining leakage.

@@ -74,3 +74,8 @@ release-1.2.1,2026-12-24,ab7b9c8,signoff,0.0574,0.0,0.0098,0,0,5995.7,38549,850 
 release-1.2.1,2026-12-24,ab7b9c8,signoff,0.0209,0.0,0.0116,0,0,6215.9,39926,1.0 GHz grade in release 1.2.1 from a clean checkout: SIGNOFF PASS (28 checks with the record); own checks pass; views equal to release 1.2; bench resets at the corrected minimum (10 cycles)
 release-1.2.1,2026-12-24,ab7b9c8,signoff,0.0573,0.0,0.0096,0,0,6005.9,38510,ECO level tdmr_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 107 cells added; 5 removed; 7 added cells sized; 212 nets rerouted; 1 hold buffer; IR 2.44%; own checks pass
 release-1.2.1,2026-12-24,ab7b9c8,signoff,0.0209,0.0,0.0116,0,0,6225.9,39744,ECO level tdmr_1ghz_eco1 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals); 106 cells added; 5 removed; 2 added cells sized; 226 nets rerouted; 3 hold buffers; IR 2.89%; own checks pass
+leak-01,2026-12-24,1620647,leakage,,,,,,,,standard-cell leakage of the four release 1.2.1 layouts by threshold and unit: 605.96 and 885.61 uW at SS on the ECO levels; SLVT carries 32% at 1.0 GHz
+eco2-01,2026-12-24,59e9493,eco2,0.0300,0.0,0.0126,0,0,6005.9,38510,recovery attempts: attempt 1 missed the 1.0 GHz setup goal (+15.8 ps); attempt 2 (guard at every pin plus 2 ps) +29.96 and +20.23 ps in the slack check
+ci-01,2026-12-24,1620647,ci,,,,,,,,CI in three lanes with the 1.0 GHz early run and the recovery levels: passed in 12 min 20 s
+release-1.3,2026-12-24,309d75d,signoff,0.0300,0.0,0.0126,0,0,6005.9,38510,recovery level tdmr_eco2 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals; 30 release bars); 34086 cells to RVT; SS leakage 34.8% of the start's; own checks pass
+release-1.3,2026-12-24,309d75d,signoff,0.0202,0.0,0.0116,0,0,6225.9,39744,recovery level tdmr_1ghz_eco2 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals; 30 release bars); 33533 cells moved up; SS leakage 48.6% of the start's; SLVT 5.62%; own checks pass

@@ -62,6 +62,27 @@ tdmr_1ghz_eco1,setup_slack_ns,0.020921
 tdmr_1ghz_eco1,synth_cells,39744
 tdmr_1ghz_eco1,timed_endpoints,23682
 tdmr_1ghz_eco1,wire_length_um,235038
+tdmr_1ghz_eco2,bench_active_from_ns,1425.6
+tdmr_1ghz_eco2,bench_active_to_ns,2625.6
+tdmr_1ghz_eco2,bench_cycles,7439
+tdmr_1ghz_eco2,bench_decision_latency_edges,329
+tdmr_1ghz_eco2,bench_held_from_ns,2710.6
+tdmr_1ghz_eco2,bench_held_to_ns,3910.6
+tdmr_1ghz_eco2,bench_loop_latency_cycles,17
+tdmr_1ghz_eco2,bench_throughput_gbps,2
+tdmr_1ghz_eco2,cell_area_um2,6225.94
+tdmr_1ghz_eco2,core_area_um2,14025.5
+tdmr_1ghz_eco2,die_area_um2,14284.1
+tdmr_1ghz_eco2,excepted_endpoints,6404
+tdmr_1ghz_eco2,exceptions,9
+tdmr_1ghz_eco2,hold_slack_ns,0.011641
+tdmr_1ghz_eco2,max_delays_ns,3
+tdmr_1ghz_eco2,period_ns,1
+tdmr_1ghz_eco2,power_mw,50.8286
+tdmr_1ghz_eco2,setup_slack_ns,0.020226
+tdmr_1ghz_eco2,synth_cells,39744
+tdmr_1ghz_eco2,timed_endpoints,23682
+tdmr_1ghz_eco2,wire_length_um,235038
 tdmr_eco1,bench_active_from_ns,1549.48
 tdmr_eco1,bench_active_to_ns,2960.68
 tdmr_eco1,bench_cycles,7313
@@ -83,3 +104,24 @@ tdmr_eco1,setup_slack_ns,0.057342
 tdmr_eco1,synth_cells,38510
 tdmr_eco1,timed_endpoints,23682
 tdmr_eco1,wire_length_um,235362
+tdmr_eco2,bench_active_from_ns,1549.48
+tdmr_eco2,bench_active_to_ns,2960.68
+tdmr_eco2,bench_cycles,7313
+tdmr_eco2,bench_decision_latency_edges,329
+tdmr_eco2,bench_held_from_ns,3060.64
+tdmr_eco2,bench_held_to_ns,4471.84
+tdmr_eco2,bench_loop_latency_cycles,17
+tdmr_eco2,bench_throughput_gbps,1.7007
+tdmr_eco2,cell_area_um2,6005.87
+tdmr_eco2,core_area_um2,14025.5
+tdmr_eco2,die_area_um2,14284.1
+tdmr_eco2,excepted_endpoints,6404
+tdmr_eco2,exceptions,9
+tdmr_eco2,hold_slack_ns,0.012594
+tdmr_eco2,max_delays_ns,3.528
+tdmr_eco2,period_ns,1.176
+tdmr_eco2,power_mw,42.8068
+tdmr_eco2,setup_slack_ns,0.029958
+tdmr_eco2,synth_cells,38510
+tdmr_eco2,timed_endpoints,23682
+tdmr_eco2,wire_length_um,235362

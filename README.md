@@ -17,20 +17,56 @@ macros. A 1.0 GHz grade of the same block, with the same function, outline
 and pins, is built beside it from the same RTL. Release 1.2 adds two
 equalizer saturation flags to both grades as a functional ECO on each
 released layout: the ECO levels `tdmr_eco1` and `tdmr_1ghz_eco1`.
+Release 1.3 recovers leakage on each ECO layout by threshold voltage: the
+levels `tdmr_eco2` and `tdmr_1ghz_eco2`.
 
 ![tdmr layout](runs/layout.png)
 
-**Status: four levels signed off, released as 1.2.1.** The release run
-built commit `ab7b9c8` from a clean checkout into an empty build folder
+**Status: six levels signed off, released as 1.3.** The release run
+built commit `309d75d` from a clean checkout into an empty build folder
 with `make release SIGNOFF_FLAGS=--record`: SIGNOFF PASS for `tdmr` (850
 MHz), `tdmr_1ghz` (1.0 GHz), `tdmr_eco1` and `tdmr_1ghz_eco1` (the ECO
+levels) and `tdmr_eco2` and `tdmr_1ghz_eco2` (the leakage recovery
 levels), the project's own scan shift, reset, target and hand-off view
 checks passed for each, and the release bars then gave SIGNOFF PASS for
-each level (run release-1.2.1, `runs/release-1.2.1.rst`). The figures
-below come from that run unless a row names another. The RTL of the
-released levels is frozen at commit `cb97d33` (2026-12-23); the ECO
-levels are built from it with the patch `eco/eco1.patch`. The bench and
-cases are not frozen since release 1.2.1, which changed the bench.
+each level (run release-1.3, `runs/release-1.3.rst`). The figures below
+come from that run or, where equal, from the run they name. The RTL of
+the released levels is frozen at commit `cb97d33` (2026-12-23); the ECO
+levels are built from it with the patch `eco/eco1.patch`, and the
+recovery levels from the ECO layouts. The bench, cases and patch are
+locked for release 1.3.
+
+## Release 1.3
+
+Release 1.3 was built from commit `309d75d` and checked by run
+release-1.3 (`runs/release-1.3.rst`), which gives the verdict lines of the
+six levels, the recovery's figures and the SHA-256 of the new views. The
+tag `release-1.3` marks the commit that adds the run's record, which
+differs from `309d75d` only in `runs/`, `doc/` and this README. It adds a
+second ECO level to each grade, `tdmr_eco2` and `tdmr_1ghz_eco2`, which
+recovers standard-cell leakage on the ECO layout by moving cells to a
+higher threshold voltage where the timer, on the extracted wires in every
+sign-off scene, finds that timing holds (`make eco2`, specification,
+section 12). Nothing is added, moved or rerouted, the LEF equals the ECO
+level's, and an own check finds that the GDS differs only in the swapped
+cells' names and threshold layers. The clock tree, clock gates and
+synchroniser flip-flops keep their threshold. The port arcs of the models
+move (integration notes, section 13). `make ci` now also runs the early
+sign-off run on the 1.0 GHz grade and checks both recovery levels, in
+three lanes (12 min 20 s in run ci-01). The four earlier levels' views
+equal those of release 1.2.1 byte for byte.
+
+| Figure (run release-1.3) | `tdmr_eco1` | `tdmr_eco2` | `tdmr_1ghz_eco1` | `tdmr_1ghz_eco2` |
+|---|---|---|---|---|
+| Setup slack, SS (goal of the recovery) | +57.3 ps | +29.96 ps (+23.5) | +20.9 ps | +20.23 ps (+20.0) |
+| Hold slack, FF (goal) | +9.6 ps | +12.59 ps (+9.6) | +11.6 ps | +11.64 ps (+11.6) |
+| Cells moved to a higher threshold | - | 34,086 | - | 33,533 |
+| Leakage, SS (Liberty) | 605.96 uW | 210.99 uW (34.8%) | 885.61 uW | 430.27 uW (48.6%) |
+| Held-power ratio, TT / SS | 5.20 / 9.31% | 5.09 / 6.73% | 4.44 / 9.11% | 4.26 / 6.77% |
+| SLVT share | 0% | 0% | 8.80% | 5.62% |
+| Power, workload at TT | 43.27 mW | 42.81 mW | 51.37 mW | 50.83 mW |
+
+![tdmr_eco2 layout, cells by threshold voltage](runs/layout-eco2.png)
 
 ## Release 1.2.1
 
@@ -182,7 +218,10 @@ its model, cases and bench, the ECO stage for both grades, the ECO levels'
 sign-off, own checks and views; for release 1.2.1 the reset minimums
 derived per grade, the bench at those lengths with every channel reset
 judged from the fabric side, the flag cases E4 and E5, and the ECO's cell
-sizes. The outline and, for the 1.0 GHz grade,
+sizes; for release 1.3 the leakage figures, the recovery stage and its
+guard, both recovery levels' sign-off, own checks, views, damage runs and
+DRC draws, and CI in lanes with the 1.0 GHz early run. The outline and,
+for the 1.0 GHz grade,
 the pins are fixed in the flow, so that a netlist moves the utilization
 and not the die or the pins.
 
@@ -236,6 +275,14 @@ Open or weak, none of which fails a check:
   sees the flags clear before the next saturating edge. Both cases run
   only in the extremes run.
 
+- Release 1.3: the 1.0 GHz recovery level meets its setup goal by
+  0.23 ps. The stage's timer and sign-off differ by path, so the guard is
+  2% of the period plus 2 ps at each pin that a swap moves; the pins of a
+  moved flip-flop's neighbours are judged only through each scene's worst
+  slack, and the 264 tie cells of each level are not tried (review table,
+  R5 to R7). The recovery levels' CI runs judge the same bench and
+  synthesized netlist as the first ECO levels' runs.
+
 ## Repository
 
 | Folder | Contents |
@@ -249,7 +296,7 @@ Open or weak, none of which fails a check:
 | `eco/` | the patch of release 1.2 on the frozen RTL and model and on the bench and cases |
 | `flow/` | layout stages (floorplan, grid, scan, placement, clock tree, routing, GDS, views) |
 | `scripts/` | own checks of the floorplan, scan, targets and hand-off views; reports by unit, hold class and clock |
-| `signoff/` | sign-off configurations and locked limits of both grades, and the ECO levels' configurations |
+| `signoff/` | sign-off configurations and locked limits of both grades, and the ECO and recovery levels' configurations |
 | `runs/` | runs table and records |
 | `tools/` | synthesis script and command lines of the tools |
 
@@ -259,9 +306,9 @@ The tools that the project needs are the sign-off command `signoff`, the
 synthesis, layout, simulation and equivalence tools listed in
 `tools/README.rst`, OpenROAD, Verilator, KLayout and Python 3.11.
 
-    make ci        # the test command: model, bench of both grades and both ECO levels, coverage, mutants, flow through placement, checks
-    make signoff   # four levels: every stage to GDS and hand-off views, the ECO on each, the sign-off command and the own checks
-    make release   # make signoff, then the sign-off command's release bars for the four levels
+    make ci        # the test command: model, bench of both grades and all four ECO levels, coverage, mutants, both grades through placement, checks
+    make signoff   # six levels: every stage to GDS and hand-off views, both ECOs on each grade, the sign-off command and the own checks
+    make release   # make signoff, then the sign-off command's release bars for the six levels
 
 `GRADE=1ghz` selects the 1.0 GHz grade for any stage target (for example
 `make GRADE=1ghz final`); it builds in `build/1ghz/`. `make eco1` runs
@@ -269,8 +316,13 @@ the ECO of release 1.2 on the grade's released layout, building that
 first if it is missing, into `build/eco1/` (`build/1ghz/eco1/`);
 `eco1-check-views`, `eco1-check-views-damage`, `eco1-drc-draws`,
 `eco1-arcs`, `eco1-size` and `eco1-picture` check and describe it.
-`make drc-draws` (`GRADE=1ghz`) draws eight further sets of DRC windows on
-a released layout. `make reset-sweep-old` and `make reset-sweep-minimum`
+`make eco2` recovers leakage on the ECO layout by threshold swaps into
+`build/eco2/` (`build/1ghz/eco2/`); `eco2-gds-check`, `eco2-leakage`,
+`eco2-check-views`, `eco2-check-views-damage`, `eco2-drc-draws`,
+`eco2-arcs` and `eco2-picture` check and describe it, and `make leakage`
+gives any level's leakage by threshold and unit. `make drc-draws`
+(`GRADE=1ghz`) draws eight further sets of DRC windows on a released
+layout. `make reset-sweep-old` and `make reset-sweep-minimum`
 run the bench's handshake sweep from one seed per start phase of `clk_fab`
 at both grades, with the channel reset at 8 cycles or at the minimum (run
 reset-sweep-01).
@@ -278,6 +330,7 @@ reset-sweep-01).
 The hand-off views (GDS, LEF, SS and FF Liberty, scan-inserted netlist,
 SPEF and the SDC of both modes) are written to `build/handoff/`, and those
 of the 1.0 GHz grade to `build/1ghz/handoff/`, and those of the ECO levels
-to `build/eco1/handoff/` and `build/1ghz/eco1/handoff/`; see
+to `build/eco1/handoff/` and `build/1ghz/eco1/handoff/` and of the
+recovery levels to `build/eco2/handoff/` and `build/1ghz/eco2/handoff/`; see
 `doc/integration.rst`. `build/` is a link to a build folder outside the
 checkout, made by hand; CI makes a plain folder.
