@@ -135,8 +135,10 @@ covered, and the memories stay black boxes.
 =============
 
 - The CI emulation of run ci-01 ran on the CI targets before the last
-  changes to ``ci-eco2`` (which now uses the recovery stage's variables);
-  the CI of this landing is the first run of the final targets.
+  change to ``ci-eco2`` (which now uses the recovery stage's variables).
+  A second emulation from a fresh clone of the release record's commit
+  (4d324d9, empty HOME, plain build folder, ``sh .ci/run``) passed in
+  9 min 03 s with every step passing, on an otherwise idle machine.
 - The tie cells are not tried by the recovery, and the pins of a moved
   flip-flop's neighbours are judged only through each scene's worst slack
   (review table, R6).
