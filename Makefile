@@ -9,8 +9,21 @@
 # GRADE is empty for the 850 MHz block and 1ghz for the 1.0 GHz grade. Each
 # grade has its own mode constraints, sign-off configuration and build
 # folder; both share the RTL, the layout scripts and the outline.
-GRADE ?=
-ifeq ($(GRADE),)
+# REVISION=b selects revision B of the 850 MHz block: the function of
+# release 1.2 from the patched sources, laid out anew with spare cells and
+# the release 1.3 recovery in its flow, in build/b/.
+GRADE    ?=
+REVISION ?=
+SPARES   ?= no
+ifneq ($(REVISION),)
+ifneq ($(REVISION)$(GRADE),b)
+$(error REVISION is empty or b, and b has no GRADE)
+endif
+BUILD          := build/b
+NAME           := tdmr_b
+CONSTRAINT_DIR := constraints/eco1
+SPARES         := yes
+else ifeq ($(GRADE),)
 BUILD          := build
 NAME           := tdmr
 CONSTRAINT_DIR := constraints
@@ -25,6 +38,7 @@ else
 $(error GRADE is empty or 1ghz, not $(GRADE))
 endif
 export FLOW_GRADE = $(GRADE)
+export FLOW_SPARES = $(SPARES)
 
 include tools/tools.mk
 
@@ -37,8 +51,15 @@ STAMPS      := $(FLOW)/stamps
 # The equivalence checker refuses paths through the build link.
 FLOW_REAL    = $(realpath build)$(if $(GRADE),/$(GRADE))/flow
 
+ifeq ($(REVISION),b)
+RTL          = $(sort $(wildcard build/eco1/src/rtl/*.sv))
+RTL_SOURCE  := build/eco1/src/applied
+CONSTRAINTS := constraints/tdmr.tcl constraints/eco1.tcl $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc
+else
 RTL         := $(sort $(wildcard rtl/*.sv))
+RTL_SOURCE  :=
 CONSTRAINTS := constraints/tdmr.tcl $(CONSTRAINT_DIR)/func.sdc $(CONSTRAINT_DIR)/shift.sdc
+endif
 LIBERTY     := $(shell echo 'source flow/settings.tcl; puts [join $$liberty_files]' | FLOW_HOME=$(FLOW_HOME) FLOW_GRADE=$(GRADE) tclsh)
 LAYOUT      := flow/setup.tcl flow/settings.tcl tools/tools.mk $(CONSTRAINTS)
 
@@ -49,7 +70,7 @@ export FLOW_HANDOFF = $(abspath $(BUILD)/handoff)
 
 .DEFAULT_GOAL := place
 
-.PHONY: synth floorplan grid scan global place ci-flow check-floorplan equiv equiv-flow picture clean-flow FORCE
+.PHONY: synth floorplan grid scan global spares place ci-flow check-floorplan equiv equiv-flow picture clean-flow FORCE
 .PHONY: cts route eco final gds views handoff layout-picture power-sources layout
 .PHONY: model cases bench early ci
 
@@ -86,7 +107,7 @@ synth: $(FLOW)/synth/tdmr.v
 
 # The aim of synthesis is a make variable, so its value goes into a file of
 # its own that the stamp hashes with the sources.
-$(STAMPS)/synth.sha: FORCE | build
+$(STAMPS)/synth.sha: $(RTL_SOURCE) FORCE | build
 	@mkdir -p $(STAMPS); echo "SYNTH_AIM $(SYNTH_AIM)" > $(STAMPS)/synth.options.new.$$$$; \
 	  cmp -s $(STAMPS)/synth.options.new.$$$$ $(STAMPS)/synth.options && rm -f $(STAMPS)/synth.options.new.$$$$ \
 	  || mv $(STAMPS)/synth.options.new.$$$$ $(STAMPS)/synth.options
@@ -133,10 +154,22 @@ $(STAMPS)/global.sha: $(FLOW)/scan.odb FORCE
 $(FLOW)/global.odb: $(STAMPS)/global.sha
 	$(call layout,global)
 
+# Spare cells, where the level has them, join after global placement.
+spares: $(FLOW)/spares.odb
+
+$(STAMPS)/spares.sha: $(FLOW)/global.odb FORCE
+	$(call hash,spares,$(FLOW)/global.odb flow/spares.tcl flow/spares.plan $(LAYOUT))
+
+$(FLOW)/spares.odb: $(STAMPS)/spares.sha
+	$(call layout,spares)
+	@grep -h '^SPARES created' $(FLOW)/spares.log
+
+PLACE_START := $(FLOW)/$(if $(filter yes,$(SPARES)),spares,global).odb
+
 place: $(FLOW)/placed.odb
 
-$(STAMPS)/place.sha: $(FLOW)/global.odb FORCE
-	$(call hash,place,$(FLOW)/global.odb flow/place.tcl flow/chains.tcl $(LAYOUT))
+$(STAMPS)/place.sha: $(PLACE_START) FORCE
+	$(call hash,place,$(PLACE_START) flow/place.tcl flow/chains.tcl $(LAYOUT))
 
 $(FLOW)/placed.odb: $(STAMPS)/place.sha
 	$(call layout,place)
@@ -259,7 +292,11 @@ units-paths: $(FINAL)/tdmr.def
 	  > $(FLOW)/units_paths.log 2>&1 || (tail -n 20 $(FLOW)/units_paths.log; exit 1)
 	@grep -h '^PATH' $(FLOW)/units_paths.log
 
+ifeq ($(REVISION),b)
+layout: cts route eco final eco2 spares-picture
+else
 layout: cts route eco final gds handoff layout-picture units-picture power-sources
+endif
 
 # ============================================================================
 # Checks
@@ -346,9 +383,10 @@ early: $(FLOW)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
 # The checks of every landing: the bench, coverage and mutants of the 850
-# MHz block, the bench of the 1.0 GHz grade at its period, each grade
-# through placement with its early sign-off run, and for each ECO level the
-# patch applied, its bench, and its constraints on its synthesized netlist.
+# MHz block, the bench of the 1.0 GHz grade at its period, each grade and
+# revision B, with its spare cells, through placement with its early
+# sign-off run, and for each ECO level the patch applied, its bench, and its
+# constraints on its synthesized netlist.
 # Every step runs whose inputs can be made, any failure fails the target,
 # and each step's times go to build/ci-times.txt.
 CI_STEPS        := build/ci-steps.txt
@@ -374,8 +412,14 @@ ci: | build
 # CI lanes
 .PHONY: ci-sources ci-850 ci-1ghz
 ci-sources: | build
-	@$(CI_STEP) bench-850 signoff run signoff/tdmr.toml --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/ci -j $(CI_SOURCE_CORES)
+	@status=0; \
+	$(CI_STEP) bench-850 signoff run signoff/tdmr.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci -j $(CI_SOURCE_CORES) || status=1; \
+	if [ "$(CI_ECO)" = yes ]; then \
+	  $(CI_STEP) flow-b $(MAKE) ci-flow place REVISION=b || status=1; \
+	  $(CI_STEP) early-b $(MAKE) early REVISION=b || status=1; \
+	else echo "revision B did not run: no patched sources"; status=1; fi; \
+	exit $$status
 
 ci-850: | build
 	@status=0; \
@@ -490,32 +534,98 @@ targets: | build
 # Sign-off
 # ============================================================================
 
-.PHONY: signoff signoff-grade signoff-eco
+.PHONY: signoff release signoff-grade signoff-eco signoff-b
 
-# Both grades from the sources to GDS, then the ECO level of each on its
-# released layout and the recovery level on the ECO layout, with the
-# sign-off command and the project's own checks.
-# The two grades run side by side, each with SIGNOFF_RUN_CORES cores for a
-# sign-off run, and the shared patched copy is made first, once for each
-# grade's stamp, so that neither chain copies it again while the other
-# reads it. All of them run, and any failure fails the target.
+# The seven levels, each from its sources or its start to GDS and views,
+# with the sign-off command and the project's own checks: both grades, the
+# ECO level of each on its released layout and the recovery level on the
+# ECO layout, and revision B. The work is cut into steps, each a make job
+# with a stamp under build/steps: a layout or ECO stage, a level's
+# sign-off run with its own checks, and in a release run the level's
+# release bars once its sign-off run has written the record. A step starts
+# once the steps that it reads are done, STEP_JOBS at a time, each sign-off
+# run on SIGNOFF_RUN_CORES cores, so that independent levels run side by
+# side. A failed step stops only the steps after it and fails the run; the
+# steps' times go to build/steps.txt. The shared patched copy is made
+# first, once for each grade's stamp, so that no step copies it again
+# while another reads it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed.
 SIGNOFF_FLAGS     ?=
 SIGNOFF_RUN_CORES ?= 8
+STEP_JOBS         ?= 4
+STEP_CORES        ?= 4
+STEPS             := build/steps
+STEP_TIMES        := build/steps.txt
+STEP               = sh scripts/ci_step.sh $(STEP_TIMES)
 
-signoff: | build
-	$(MAKE) eco1-src GRADE=
-	$(MAKE) eco1-src GRADE=1ghz
-	$(MAKE) -j 2 signoff-chain-850 signoff-chain-1ghz SIGNOFF_RUN_CORES=7
+LEVEL_STEPS   := signoff-tdmr signoff-tdmr_eco1 signoff-tdmr_eco2 \
+                 signoff-tdmr_1ghz signoff-tdmr_1ghz_eco1 signoff-tdmr_1ghz_eco2 signoff-tdmr_b
+RELEASE_STEPS := $(patsubst signoff-%,release-%,$(LEVEL_STEPS))
 
-# Each grade's released level, then its ECO levels
-.PHONY: signoff-chain-850 signoff-chain-1ghz
-signoff-chain-850 signoff-chain-1ghz: | build
-	@status=0; grade=$(if $(findstring 1ghz,$@),1ghz); \
-	$(MAKE) signoff-grade GRADE=$$grade || status=1; \
-	$(MAKE) signoff-eco GRADE=$$grade || status=1; \
-	$(MAKE) signoff-eco2 GRADE=$$grade || status=1; \
+signoff release: | build
+	@rm -rf $(STEPS) $(STEP_TIMES); mkdir -p $(STEPS); status=0; \
+	$(STEP) eco1-src $(MAKE) eco1-src GRADE= || status=1; \
+	$(STEP) eco1-src-1ghz $(MAKE) eco1-src GRADE=1ghz || status=1; \
+	$(MAKE) -j $(STEP_JOBS) -k $(addprefix $(STEPS)/,$(if $(filter release,$@),$(RELEASE_STEPS),$(LEVEL_STEPS))) \
+	  SIGNOFF_RUN_CORES=$(STEP_CORES) || status=1; \
+	$(STEP) | tee $(STEPS)/times.txt; \
 	exit $$status
+
+# $(call step,NAME,COMMAND) runs one step and leaves its stamp.
+define step
+	$(STEP) $(1) $(2) > $(STEPS)/$(1).log 2>&1 || { tail -n 40 $(STEPS)/$(1).log; exit 1; }
+	@grep -h '^== \|SIGNOFF \|PASS:\|FAIL:\|^targets:\|^LEAKAGE\|^SPARES' $(STEPS)/$(1).log || true
+	@touch $(STEPS)/$(1)
+endef
+
+# Layouts and ECO stages
+$(STEPS)/layout-850:
+	$(call step,layout-850,$(MAKE) place layout GRADE=)
+$(STEPS)/layout-1ghz:
+	$(call step,layout-1ghz,$(MAKE) place layout GRADE=1ghz)
+$(STEPS)/layout-b:
+	$(call step,layout-b,$(MAKE) place layout REVISION=b)
+$(STEPS)/eco1-850: $(STEPS)/layout-850
+	$(call step,eco1-850,$(MAKE) eco1 GRADE=)
+$(STEPS)/eco1-1ghz: $(STEPS)/layout-1ghz
+	$(call step,eco1-1ghz,$(MAKE) eco1 GRADE=1ghz)
+$(STEPS)/eco2-850: $(STEPS)/eco1-850
+	$(call step,eco2-850,$(MAKE) eco2 GRADE=)
+$(STEPS)/eco2-1ghz: $(STEPS)/eco1-1ghz
+	$(call step,eco2-1ghz,$(MAKE) eco2 GRADE=1ghz)
+
+# Sign-off runs with the own checks. Revision B's views are checked
+# against the 850 MHz block's LEF.
+$(STEPS)/signoff-tdmr: $(STEPS)/layout-850
+	$(call step,signoff-tdmr,$(MAKE) signoff-grade GRADE=)
+$(STEPS)/signoff-tdmr_1ghz: $(STEPS)/layout-1ghz $(STEPS)/layout-850
+	$(call step,signoff-tdmr_1ghz,$(MAKE) signoff-grade GRADE=1ghz)
+$(STEPS)/signoff-tdmr_eco1: $(STEPS)/eco1-850
+	$(call step,signoff-tdmr_eco1,$(MAKE) signoff-eco GRADE=)
+$(STEPS)/signoff-tdmr_1ghz_eco1: $(STEPS)/eco1-1ghz
+	$(call step,signoff-tdmr_1ghz_eco1,$(MAKE) signoff-eco GRADE=1ghz)
+$(STEPS)/signoff-tdmr_eco2: $(STEPS)/eco2-850
+	$(call step,signoff-tdmr_eco2,$(MAKE) signoff-eco2 GRADE=)
+$(STEPS)/signoff-tdmr_1ghz_eco2: $(STEPS)/eco2-1ghz
+	$(call step,signoff-tdmr_1ghz_eco2,$(MAKE) signoff-eco2 GRADE=1ghz)
+$(STEPS)/signoff-tdmr_b: $(STEPS)/layout-b $(STEPS)/layout-850
+	$(call step,signoff-tdmr_b,$(MAKE) signoff-b)
+
+# Release bars, each level in a folder of its own
+$(STEPS)/release-tdmr: $(STEPS)/signoff-tdmr
+	$(call step,release-tdmr,signoff run signoff/tdmr.toml -j $(STEP_CORES) --out build/signoff/release --release)
+$(STEPS)/release-tdmr_1ghz: $(STEPS)/signoff-tdmr_1ghz
+	$(call step,release-tdmr_1ghz,signoff run signoff/tdmr_1ghz.toml -j $(STEP_CORES) --out build/1ghz/signoff/release --release)
+$(STEPS)/release-tdmr_eco1: $(STEPS)/signoff-tdmr_eco1
+	$(call step,release-tdmr_eco1,signoff run signoff/tdmr_eco1.toml -j $(STEP_CORES) --out build/eco1/signoff/release --release)
+$(STEPS)/release-tdmr_1ghz_eco1: $(STEPS)/signoff-tdmr_1ghz_eco1
+	$(call step,release-tdmr_1ghz_eco1,signoff run signoff/tdmr_1ghz_eco1.toml -j $(STEP_CORES) --out build/1ghz/eco1/signoff/release --release)
+$(STEPS)/release-tdmr_eco2: $(STEPS)/signoff-tdmr_eco2
+	$(call step,release-tdmr_eco2,signoff run signoff/tdmr_eco2.toml -j $(STEP_CORES) --out build/eco2/signoff/release --release)
+$(STEPS)/release-tdmr_1ghz_eco2: $(STEPS)/signoff-tdmr_1ghz_eco2
+	$(call step,release-tdmr_1ghz_eco2,signoff run signoff/tdmr_1ghz_eco2.toml -j $(STEP_CORES) --out build/1ghz/eco2/signoff/release --release)
+$(STEPS)/release-tdmr_b: $(STEPS)/signoff-tdmr_b
+	$(call step,release-tdmr_b,signoff run signoff/tdmr_b.toml -j $(STEP_CORES) --out $(B_LEVEL)/signoff/release --release)
 
 # One grade, the one that GRADE names
 signoff-grade: | build
@@ -526,6 +636,33 @@ signoff-grade: | build
 	$(MAKE) targets || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
+
+# Revision B, with the recovery levels' checks on its netlist, the patched
+# RTL and its views, whose LEF must have the pins and outline of the 850
+# MHz block's, and its own checks of the spares and the leakage
+B_LEVEL := build/b/eco2
+B_VIEWS  = FLOW_THRESHOLDS=all VIEWS_WORK=$(B_LEVEL)/views_check \
+           VIEWS_ARGS="--handoff $(B_LEVEL)/handoff --final $(B_LEVEL)/final \
+           --constraints constraints/eco1 --reference-lef build/handoff/tdmr.lef"
+
+.PHONY: signoff-b check-views-b check-views-damage-b
+signoff-b: | build
+	$(MAKE) place layout REVISION=b
+	@status=0; \
+	signoff run signoff/tdmr_b.toml -j $(SIGNOFF_RUN_CORES) --out $(B_LEVEL)/signoff/tdmr_b $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(B_LEVEL)/final/tdmr.v CHECK_RTL=build/eco1/src/rtl \
+	  CHECK_DESIGN=design_eco1.json CHECK_WORK=$(B_LEVEL)/verif || status=1; \
+	$(MAKE) targets TARGETS_GRADE=b TARGETS_DIR=$(B_LEVEL)/targets || status=1; \
+	$(MAKE) check-views-b || status=1; \
+	$(MAKE) spares-check REVISION=b || status=1; \
+	$(MAKE) leakage-b || status=1; \
+	exit $$status
+
+check-views-b: | build
+	$(MAKE) check-views $(B_VIEWS)
+
+check-views-damage-b: | build
+	$(MAKE) check-views-damage $(B_VIEWS)
 
 # The ECO level of the grade that GRADE names, with its own checks on the
 # ECO's netlist, patched RTL and views. The released level's views are the
@@ -562,24 +699,6 @@ eco1-check-views: | build
 
 eco1-check-views-damage: | build
 	$(MAKE) check-views-damage $(ECO_VIEWS)
-
-# A release run: the whole sign-off of the six levels, then the release bars
-# on the same builds, in folders of their own, a grade's two levels after
-# each other and the grades side by side.
-.PHONY: release release-850 release-1ghz
-release: | build
-	@status=0; \
-	$(MAKE) signoff || status=1; \
-	$(MAKE) -j 2 release-850 release-1ghz || status=1; \
-	exit $$status
-
-release-850 release-1ghz: | build
-	@status=0; grade=$(if $(findstring 1ghz,$@),1ghz); \
-	level=tdmr$${grade:+_$$grade}; build=build$${grade:+/$$grade}; \
-	signoff run signoff/$$level.toml -j 7 --out $$build/signoff/release --release || status=1; \
-	signoff run signoff/$${level}_eco1.toml -j 7 --out $$build/eco1/signoff/release --release || status=1; \
-	signoff run signoff/$${level}_eco2.toml -j 7 --out $$build/eco2/signoff/release --release || status=1; \
-	exit $$status
 
 # ============================================================================
 # Hand-off views
@@ -870,6 +989,50 @@ leakage: | build
 # The recovery level against its start
 eco2-leakage: | build
 	$(MAKE) leakage LEAK_LEVEL=$(ECO2) LEAK_BEFORE=$(ECO) LEAK_CELLS=$(ECO2_FLOW)/eco2_cells.tsv
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Revision B's spare cells against flow/spares.plan on the level's final
+# layout, and the same check on two damaged copies of it
+SPARES_WORK ?= $(B_LEVEL)/spares
+
+.PHONY: spares-check spares-check-damage spares-picture leakage-b
+spares-check: | build
+	@mkdir -p $(SPARES_WORK)
+	python3 scripts/check_spares.py $(B_LEVEL)/final/tdmr.def --report $(SPARES_WORK)/report.txt \
+	  --table $(SPARES_WORK)/spares.tsv
+
+spares-check-damage: | build
+	python3 scripts/check_spares.py $(B_LEVEL)/final/tdmr.def --self-test $(SPARES_WORK)/damage
+
+# Revision B's layout with the spare cells coloured by kind
+spares-picture: runs/layout-b.png
+
+runs/layout-b.png: $(B_LEVEL)/final/tdmr.def scripts/spares_image.py scripts/check_spares.py flow/spares.plan
+	@mkdir -p $(SPARES_WORK)
+	python3 scripts/spares_image.py $(B_LEVEL)/final/tdmr.def --image $(SPARES_WORK)/layout.png
+	convert $(SPARES_WORK)/layout.png -colors 32 -define png:exclude-chunks=date,time $@
+
+# Revision B's leakage with the spares apart, and without them against the
+# 850 MHz block's recovery level (run release-1.3)
+LEAK_B ?= $(B_LEVEL)/leakage
+
+leakage-b: | build
+	@mkdir -p $(LEAK_B)
+	$(call LEAK_DUMP,$(B_LEVEL),$(LEAK_B)/units.txt)
+	python3 scripts/leakage.py --def $(B_LEVEL)/final/tdmr.def --units $(LEAK_B)/units.txt \
+	  --targets $(B_LEVEL)/targets/report.txt --table $(LEAK_B)/units.tsv --cells $(B_LEVEL)/flow/eco2_cells.tsv \
+	  --reference-uw 210.99 --reference-name tdmr_eco2 > $(LEAK_B)/report.txt
+	@grep '^LEAKAGE' $(LEAK_B)/report.txt
+
+# The port arcs of revision B's models against those of the 850 MHz block's
+# recovery level, for the integration notes
+.PHONY: arcs-b
+arcs-b: | build
+	@for corner in ss ff; do echo "corner $$corner"; \
+	  python3 scripts/liberty_diff.py build/eco2/handoff/tdmr_$$corner.lib $(B_LEVEL)/handoff/tdmr_$$corner.lib || exit 1; done
 
 # The recovery level's GDS against the ECO level's, threshold swaps only,
 # and the same check on swapped and damaged copies of the ECO level's GDS

@@ -47,6 +47,11 @@ proc scan_domains {block} {
         if {![string match SDFH* [[$inst getMaster] getName]]} {
             continue
         }
+        # A spare flip-flop keeps its scan enable on its group's tie net.
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable ne "NULL" && [$enable isDoNotTouch]} {
+            continue
+        }
         set clock [clock_port_of [$inst findITerm CLK]]
         if {![dict exists $domains $clock]} {
             error "[$inst getName] is clocked from '$clock', not from a clock port"
@@ -340,7 +345,7 @@ proc remove_unloaded {block} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+            if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             set output [[$inst findITerm Y] getNet]

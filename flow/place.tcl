@@ -3,7 +3,12 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage global
+# Spare cells, where the level has them, are placed after global placement.
+if {$::env(FLOW_SPARES) eq "yes"} {
+    load_stage spares
+} else {
+    load_stage global
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment

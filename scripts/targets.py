@@ -57,6 +57,16 @@ for _grade, _build in (("", "build"), ("1ghz", "build/1ghz")):
         build=f"{_build}/eco2",
         placed=f"{_build}/eco2/final/tdmr.def",
     )
+# Revision B of the 850 MHz block has the ECO level's function, its own
+# floorplan, placement and spare cells, and the recovery in its flow; its
+# level is the recovered layout.
+GRADES["b"] = dict(
+    GRADES["eco1"],
+    build="build/b/eco2",
+    floorplan="build/b/flow/floorplan.def",
+    placed="build/b/eco2/final/tdmr.def",
+    utilization_target=True,
+)
 GRADE = GRADES[""]
 BUILD = os.path.join(ROOT, GRADE["build"])
 
@@ -543,7 +553,7 @@ def arguments_of():
     parser.add_argument("--saif-active", help="net activity of the active window, instead of a run")
     parser.add_argument("--saif-held", help="net activity of the held window, instead of a run")
     parser.add_argument("--only", help="comma-separated measures: " + ", ".join(MEASURES))
-    parser.add_argument("--grade", default="", choices=sorted(GRADES), help="speed grade: empty or 1ghz, or an ECO level: eco1, 1ghz_eco1, eco2, 1ghz_eco2")
+    parser.add_argument("--grade", default="", choices=sorted(GRADES), help="speed grade: empty or 1ghz, an ECO level: eco1, 1ghz_eco1, eco2, 1ghz_eco2, or revision b")
     parser.add_argument("--work", help="work folder (default: the grade's build folder, targets)")
     parser.add_argument("--report")
     return parser.parse_args()

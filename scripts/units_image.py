@@ -10,6 +10,37 @@ import klayout.db as db
 import klayout.lay as lay
 
 # ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+
+def image_view(layout):
+    """A view of the whole layout on white, with no grid and plain text, and
+    no layer shown yet."""
+    view = lay.LayoutView()
+    for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
+                       ("text-color", "#000000"), ("text-font", "0"), ("default-font-size", "1"),
+                       ("apply-text-trans", "false"), ("text-lazy-rendering", "false")):
+        view.set_config(key, value)
+    view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+    return view
+
+
+def show_layer(view, layout, layer, colour, width=0, dither=0):
+    """Draws a layer on top of those shown so far."""
+    info = layout.get_info(layer)
+    node = lay.LayerPropertiesNode()
+    node.source = "%d/%d@1" % (info.layer, info.datatype)
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = dither
+    node.width = width
+    view.insert_layer(view.end_layers(), node)
+
+
+# ----------------------------------------------------------------------------
 # Units and colours
 # ----------------------------------------------------------------------------
 
@@ -325,27 +356,13 @@ def draw(die, instances, image, width_px):
     note = "Cells by unit with their counts. Memories outlined, thin lines at the thirds and the half of the die."
     top.shapes(label).insert(db.DText(note, db.DTrans(db.DVector(x0, y0 - 3.5))))
 
-    view = lay.LayoutView()
-    for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
-                       ("text-color", "#000000"), ("text-font", "0"), ("default-font-size", "1"),
-                       ("apply-text-trans", "false"), ("text-lazy-rendering", "false")):
-        view.set_config(key, value)
-    view.show_layout(layout, False)
-    view.max_hier()
+    view = image_view(layout)
 
     def show(layer, colour, width=0, dither=0):
-        info = layout.get_info(layer)
-        node = lay.LayerPropertiesNode()
-        node.source = "%d/%d@1" % (info.layer, info.datatype)
-        node.fill_color = colour
-        node.frame_color = colour
-        node.dither_pattern = dither
-        node.width = width
-        view.insert_layer(view.end_layers(), node)
+        show_layer(view, layout, layer, colour, width, dither)
 
     # The last layer of the list is drawn on top. Dither pattern 1 leaves a
     # shape unfilled.
-    view.clear_layers()
     show(macro_fill, 0xF2F2F2)
     for name, (layer, colour) in layers.items():
         show(layer, colour)
