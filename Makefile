@@ -39,6 +39,7 @@ $(error GRADE is empty or 1ghz, not $(GRADE))
 endif
 export FLOW_GRADE = $(GRADE)
 export FLOW_SPARES = $(SPARES)
+export FLOW_REVISION = $(REVISION)
 
 include tools/tools.mk
 
@@ -908,6 +909,9 @@ reset-sweep-minimum: reset-sweep-bench
 # ============================================================================
 
 include flow/eco2.mk
+
+# Release 1.4: the trial of a metal-only change on revision B's spares
+include flow/trial.mk
 
 # The recovery level of the grade that GRADE names, with the ECO level's
 # checks on its netlist and views, and its own on the GDS and the leakage

@@ -66,9 +66,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
-# The 1.0 GHz grade takes the pins of the 850 MHz block position for
-# position, since the placer orders pins by the netlist's connections.
-if {$grade eq "1ghz"} {
+# The 1.0 GHz grade and revision B take the pins of the 850 MHz block
+# position for position, since the placer orders pins by the netlist's
+# connections.
+if {$grade eq "1ghz" || $::env(FLOW_REVISION) ne ""} {
     source [file join [file dirname [info script]] pin_positions.tcl]
 } else {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \

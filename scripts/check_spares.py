@@ -23,6 +23,12 @@ TIE         = "tie"
 NEAREST     = 20
 SHOWN       = 8
 
+
+def tie_net_name(group, tie):
+    """The net of a group's tie cell, as flow/spares.tcl names it."""
+    return f"spare_g{group:02d}_lo_{tie}"
+
+
 # Master types that units_dump.tcl leaves out
 LEFT_OUT = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 
@@ -601,10 +607,10 @@ def check(def_path, plan, macros=None):
             tie_problems.append(f"{name} {tie_pin[name]} on no net")
             continue
         net = layout.nets[index]
-        if net.name != name:
-            tie_problems.append(f"{name} drives {net.name}, not {name}")
         group = spares[name][0]
         tie = int(name.rsplit("_", 1)[1])
+        if net.name != tie_net_name(group, tie):
+            tie_problems.append(f"{name} drives {net.name}, not {tie_net_name(group, tie)}")
         loads = [(inst, pin) for inst, pin in net.pins if (inst, pin) != (name, tie_pin[name])]
         for inst, pin in loads:
             entry = expected.get(inst)

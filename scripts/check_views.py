@@ -680,7 +680,12 @@ def trace_chains(netlist, count):
             if current is None:
                 raise Unchecked(f"chain {chain}: {target} has no QN net")
         chains.append((chain, length, *passed, length + passed[1]))
-    outside = [name for name, (cell, _) in netlist["instances"].items() if cell.startswith("SDF") and name not in placed]
+    # A spare flip-flop keeps its scan enable and scan input on a low tie
+    # cell and joins no chain (specification, section 14.5).
+    tied = {pins.get("L") for cell, pins in netlist["instances"].values() if cell.startswith("TIELO")} - {None}
+    outside = [name for name, (cell, pins) in netlist["instances"].items()
+               if cell.startswith("SDF") and name not in placed
+               and not (pins.get("SE") in tied and pins.get("SI") in tied)]
     if outside:
         raise Unchecked(f"{len(outside)} scan flip-flops on no chain, {outside[0]} among them")
     return chains

@@ -72,6 +72,14 @@ def clock_root(design, net):
     return None
 
 
+def tied_low(design, net):
+    """Whether a low tie cell drives the net."""
+    if net is None or isinstance(net, list):
+        return False
+    driver = design.driver.get(net)
+    return driver is not None and driver[0].base.startswith("TIELO")
+
+
 def trace_chains(design):
     aliases = {}
     for left, right in design.aliases:
@@ -125,9 +133,15 @@ def trace_chains(design):
             "last": flops[-1].name if flops else "",
         })
 
-    outside = [instance.name for instance in design.instances if instance.is_scan_flop() and instance.name not in placed]
+    # A spare flip-flop keeps its scan enable and scan input on a tie cell,
+    # so it shifts nothing and joins no chain (specification, section 14.5).
+    outside = [instance for instance in design.instances if instance.is_scan_flop() and instance.name not in placed]
+    spares = [instance for instance in outside
+              if all(tied_low(design, instance.pins.get(pin)) for pin in ("SE", "SI"))]
+    outside = [instance.name for instance in outside if instance not in spares]
     if outside:
         raise ChainError(f"{len(outside)} scan flip-flops are on no chain, {outside[0]} among them")
+    design.spare_flops = len(spares)
     for entry in chains:
         if len(entry["domains"]) != 1 or entry["domains"][0] == "unknown":
             raise ChainError(f"chain {entry['chain']} is clocked from {', '.join(entry['domains'])}")
@@ -208,11 +222,14 @@ def main():
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
     try:
-        chains = trace_chains(Netlist(arguments.netlist))
+        design = Netlist(arguments.netlist)
+        chains = trace_chains(design)
     except (ChainError, ValueError) as error:
         print(f"SCAN-SHIFT FAIL: {error}")
         return 1
     report_chains(chains, os.path.join(work, "chains.txt"))
+    if design.spare_flops:
+        print(f"{design.spare_flops} spare scan flip-flops with SE and SI on a low tie cell, on no chain")
 
     problems, log = simulate(arguments, chains, work)
     if problems:
