@@ -67,6 +67,85 @@ foreach inst $memories {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flip-flops
+# ----------------------------------------------------------------------------
+
+# Revision B's spare flip-flops come to the tree with their clock pins open,
+# and each joins the leaf net of clk_ch that no clock gate drives and whose
+# nearest sink lies nearest to it, so that the tree gets no buffer for them.
+# Built as sinks, 48 of them took 47 leaf buffers of their own and 0.17 mW
+# of clock power.
+proc ungated_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+set block [ord::get_db_block]
+set spare_flops {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    set enable [$inst findITerm SE]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL" && $enable ne "NULL"
+        && [$enable getNet] ne "NULL" && [[$enable getNet] isDoNotTouch]} {
+        lappend spare_flops $inst
+    }
+}
+if {[llength $spare_flops]} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {![string match clknet_leaf_* [$net getName]] || [ungated_root $net] ne "clk_ch"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
+            }
+        }
+    }
+    foreach inst $spare_flops {
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 1e30
+        foreach leaf $leaves {
+            lassign $leaf net lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $net
+            }
+        }
+        if {$best eq ""} {
+            error "no ungated leaf of clk_ch for [$inst getName]"
+        }
+        [$inst findITerm CLK] connect $best
+        puts [format "CTS %s on %s, %.1f um from its nearest sink" [$inst getName] [$best getName] \
+                  [expr {$best_distance / double([$block getDefUnits])}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Timing with the tree
 # ----------------------------------------------------------------------------
 

@@ -6,8 +6,9 @@
 # be made in metal alone (specification, section 14). The groups are
 # placed where the logic of the global placement is, by a weighted k-means
 # of the logic cells' places; the placement stage then legalises them with
-# the rest. Gates and tie cells are dont_touch; the flip-flops are not, so
-# that the clock tree builder can take them as sinks of clk_ch.
+# the rest. Gates and tie cells are dont_touch. The flip-flops are not, and
+# their clock pins stay open until the clock tree stage hangs each on the
+# nearest leaf of clk_ch.
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage global
@@ -137,8 +138,6 @@ for {set round 0} {$round < [dict get $plan iterations]} {incr round} {
 # Groups
 # ----------------------------------------------------------------------------
 
-# The flip-flops' clock is the net of the clk_ch port, ahead of the tree.
-set clock_net [[$block findBTerm clk_ch] getNet]
 set tie_master [master_of [dict get $plan tie_master]]
 set row_height_dbu [expr {round($row_height * $dbu)}]
 
@@ -170,9 +169,7 @@ foreach centre $centres {
                     continue
                 }
                 set iterm [$inst findITerm [$mterm getName]]
-                if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "CLK"} {
-                    $iterm connect $clock_net
-                } elseif {[$mterm getIoType] eq "INPUT"} {
+                if {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ne "CLK" && [$mterm getIoType] eq "INPUT"} {
                     $iterm connect [lindex $tie_nets $tie_index]
                 }
             }
