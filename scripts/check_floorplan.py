@@ -344,8 +344,20 @@ def forward(net):
     return loads, ports
 
 
+def tied_low(iterm):
+    """Whether a low tie cell drives the pin's net."""
+    net = iterm.getNet() if iterm else None
+    if net is None:
+        return False
+    return any(other.isOutputSignal() and other.getInst().getMaster().getName().startswith("TIELO")
+               for other in net.getITerms())
+
+
 def check_chains(block):
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    # A spare flip-flop keeps its scan enable and scan input on a low tie
+    # cell and joins no chain (specification, section 14.5).
+    scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    flops = [inst for inst in scan if not (tied_low(inst.findITerm("SE")) and tied_low(inst.findITerm("SI")))]
     domain = {}
     for inst in flops:
         port, _ = trace_back(inst.findITerm("CLK"), ["CLK", "A"])
@@ -375,7 +387,9 @@ def check_chains(block):
             chains[index] = members
     verdict("chain count", len(chains) == sum(CHAINS.values()) and not broken,
             f"{len(chains)} chains" + (f"; {'; '.join(broken[:4])}" if broken else ""))
-    verdict("chain cover", len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flip-flops")
+    spares = len(scan) - len(flops)
+    verdict("chain cover", len(seen) == len(flops), f"{len(seen)} of {len(flops)} scan flip-flops"
+            + (f", and {spares} spare ones with SE and SI tied low" if spares else ""))
 
     lengths, mixed = {}, []
     for index, members in chains.items():
@@ -391,11 +405,13 @@ def check_chains(block):
         verdict(f"chains {clock}", len(own) == count and spread is not None and spread <= CHAIN_SPREAD,
                 f"{len(own)} chains of {min(own) if own else 0} to {max(own) if own else 0} (spread at most {CHAIN_SPREAD})")
 
-    # Every scan and gating enable comes from scan_en without inversion.
+    # Every scan and gating enable comes from scan_en without inversion, but
+    # that of a spare flip-flop.
     wrong = []
+    chained = {inst.getName() for inst in flops}
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        if master.startswith("SDFH") or master.startswith("ICG"):
+        if (master.startswith("SDFH") and inst.getName() in chained) or master.startswith("ICG"):
             port, inversions = trace_back(inst.findITerm("SE"), ["A"])
             if port != "scan_en" or inversions % 2:
                 wrong.append(inst.getName())
