@@ -71,11 +71,13 @@ foreach inst $memories {
 # ----------------------------------------------------------------------------
 
 # Revision B's spare flip-flops come to the tree with their clock pins open,
-# and each joins the leaf net of clk_ch that no clock gate drives and whose
-# nearest sink lies nearest to it, so that the tree gets no buffer for them.
-# Built as sinks, 48 of them took 47 leaf buffers of their own and 0.17 mW
-# of clock power.
-proc ungated_root {net} {
+# and each joins the leaf net of clk_ch whose nearest sink lies nearest to
+# it, behind a clock gate or not, so that the tree gets no buffer for them
+# and a spare has the clock latency and the clock gate of the registers
+# around it. Built as sinks, 48 of them took 47 leaf buffers of their own
+# and 0.17 mW of clock power; hung on the leaves that feed the clock gates,
+# they had their clock about 100 ps before the registers around them.
+proc clock_root {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
         set bterms [$net getBTerms]
         if {[llength $bterms]} {
@@ -87,10 +89,17 @@ proc ungated_root {net} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
             return ""
         }
-        set net [[$driver findITerm A] getNet]
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return ""
+        }
         if {$net eq "NULL"} {
             return ""
         }
@@ -115,7 +124,7 @@ if {[llength $spare_flops]} {
             continue
         }
         set net [[$inst findITerm Y] getNet]
-        if {![string match clknet_leaf_* [$net getName]] || [ungated_root $net] ne "clk_ch"} {
+        if {![string match clknet_leaf_* [$net getName]] || [clock_root $net] ne "clk_ch"} {
             continue
         }
         foreach iterm [$net getITerms] {
@@ -137,7 +146,7 @@ if {[llength $spare_flops]} {
             }
         }
         if {$best eq ""} {
-            error "no ungated leaf of clk_ch for [$inst getName]"
+            error "no leaf of clk_ch for [$inst getName]"
         }
         [$inst findITerm CLK] connect $best
         puts [format "CTS %s on %s, %.1f um from its nearest sink" [$inst getName] [$best getName] \
