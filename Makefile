@@ -380,14 +380,19 @@ cases:
 bench: | build
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_CORES)
 
-early: $(FLOW)/placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
+# The early run reads the placed layout. Revision B's spare flip-flops have
+# their clock pins open until the clock tree stage (specification, section
+# 14.5), so its early run reads the layout with the tree.
+EARLY_STAGE := $(if $(filter yes,$(SPARES)),cts,placed)
+
+early: $(FLOW)/$(EARLY_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/$(EARLY_STAGE).def --out $(BUILD)/signoff/early -j $(SIGNOFF_CORES)
 
 # The checks of every landing: the bench, coverage and mutants of the 850
 # MHz block, the bench of the 1.0 GHz grade at its period, each grade and
-# revision B, with its spare cells, through placement with its early
-# sign-off run, and for each ECO level the patch applied, its bench, and its
-# constraints on its synthesized netlist.
+# revision B, with its spare cells, through placement (revision B through
+# its clock tree) with its early sign-off run, and for each ECO level the
+# patch applied, its bench, and its constraints on its synthesized netlist.
 # Every step runs whose inputs can be made, any failure fails the target,
 # and each step's times go to build/ci-times.txt.
 CI_STEPS        := build/ci-steps.txt
@@ -417,7 +422,7 @@ ci-sources: | build
 	$(CI_STEP) bench-850 signoff run signoff/tdmr.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci -j $(CI_SOURCE_CORES) || status=1; \
 	if [ "$(CI_ECO)" = yes ]; then \
-	  $(CI_STEP) flow-b $(MAKE) ci-flow place REVISION=b || status=1; \
+	  $(CI_STEP) flow-b $(MAKE) ci-flow cts REVISION=b || status=1; \
 	  $(CI_STEP) early-b $(MAKE) early REVISION=b || status=1; \
 	else echo "revision B did not run: no patched sources"; status=1; fi; \
 	exit $$status
