@@ -30,15 +30,18 @@ configuration and an output folder of its own. The commands were:
    signoff run signoff/tdmr_b_trial.toml --only frozen,equiv,timing -j 4 --out build/b/trial/signoff
 
 The stage runs at four threads, and ``make REVISION=b trial-signoff`` runs
-both lines; the sign-off run of the final attempt also judged routing, DRC
-and LVS. The run was made on three builds of the level. Attempt 1 ran on
-the first build, whose tie nets bore their tie cells' names (section 4).
-Attempt 2 ran on a build with the tie nets renamed, whose pins the placer
-had still moved and whose spare flip-flops were sinks of the clock tree.
-Attempt 3 ran on the level as released: the 850 MHz block's pins, and the
-spare flip-flops on the tree's leaves (commit 4ff4cbb). The figures below
-are those of attempt 3, in the working build, whose final layout is the
-one that run release-1.4 rebuilt.
+both lines; the sign-off runs of the last two attempts also judged
+routing, DRC and LVS. The run was made on four builds of the level.
+Attempt 1 ran on the first build, whose tie nets bore their tie cells'
+names (section 4). Attempt 2 ran on a build with the tie nets renamed,
+whose pins the placer had still moved and whose spare flip-flops were
+sinks of the clock tree. Attempt 3 ran on a build with the 850 MHz
+block's pins and the spare flip-flops on ungated leaves (commit 4ff4cbb),
+and attempt 4 on the level as released (commit 90a50d6), with each spare
+flip-flop on the leaf of its nearest sink. The figures below are those of
+attempt 4, in the working build, whose final layout is the one that run
+release-1.4 rebuilt. Attempts 3 and 4 chose the same net and differ only
+by a few picoseconds.
 
 2 Choice of the net
 ===================
@@ -49,22 +52,22 @@ cell, or a clock or scan pin, and the driver is not in a clock network.
 Every pin's cell must lie within 10 um (Manhattan, cell centres) of the
 middle of a group's inverter pair. The driver pin must have at least 300 ps
 of setup slack and 20 ps of hold slack over every scene, timed on the
-level's own extraction. Of 5,326 such nets, the five nearest to a pair are
+level's own extraction. Of 5,200 such nets, the five nearest to a pair are
 given in the following table.
 
 =============== ========== =========== ======= ============= ============
 Net             Group      Reach (um)  Loads   Setup (ps)    Hold (ps)
 =============== ========== =========== ======= ============= ============
-``_42668_``     spare_g15  0.54        1       617.3         45.4
-``_26864_``     spare_g35  0.62        1       384.2         38.7
-``_42602_``     spare_g06  0.62        1       631.3         43.8
-``net5867``     spare_g11  0.68        1       423.8         114.4
-``net8411``     spare_g07  0.76        1       383.1         36.5
+``_42668_``     spare_g15  0.54        1       615.9         45.0
+``_26864_``     spare_g35  0.62        1       357.2         38.6
+``_42602_``     spare_g06  0.62        1       633.1         43.9
+``net5867``     spare_g11  0.68        1       441.7         111.6
+``_25572_``     spare_g47  0.78        1       304.6         50.5
 =============== ========== =========== ======= ============= ============
 
 The nearest net, ``_42668_``, was taken. It is driven by ``_75441_/Y``
 (AO32x1_ASAP7_75t_R) and read by ``u_traceback.reorder[58][2]$_DFFE_PP_/D``.
-At 617 ps of setup slack at SS and 45 ps of hold slack at FF, the delay of
+At 616 ps of setup slack at SS and 45 ps of hold slack at FF, the delay of
 two inverters cannot fail either check, and added delay only raises its
 hold slack.
 
@@ -100,8 +103,9 @@ byte for byte, and its NETS section differs only in ``_42668_``,
 The layers on which the trial's GDS differs from the start's were read
 with ``scripts/gds_layers_diff.py`` (the top cell's own shapes layer by
 layer, and its instances by cell and placement): 9 via instances of the
-start and 12 of the trial differ, all ``VIA_VIA12``, and the top's own
-shapes differ on M2 (9 removed, 9 added) and M3 (3 removed, 4 added). The
+start and 15 of the trial differ, ``VIA12`` and ``VIA23`` cells, and the
+top's own shapes differ on M2 (11 removed, 12 added) and M3 (4 removed,
+6 added). The
 masks that the change touches are therefore M1, V1, M2, V2 and M3 (M1 only
 as the enclosure of the new ``VIA12`` cuts); every base layer, and M4 to
 M7 with their vias, stay.
@@ -113,11 +117,11 @@ scene did not move.
 =========================================== ============ ============
 Figure                                      Start        Trial
 =========================================== ============ ============
-path through the net, setup, func at SS     617.32 ps    589.53 ps
-path through the net, hold, func at FF      45.36 ps     54.02 ps
-path through the net, hold, func at SS      109.60 ps    126.63 ps
+path through the net, setup, func at SS     615.95 ps    589.04 ps
+path through the net, hold, func at FF      44.98 ps     53.54 ps
+path through the net, hold, func at SS      108.68 ps    125.51 ps
 worst setup, func at SS                     25.53 ps     25.53 ps
-worst hold, func at FF                      12.12 ps     12.12 ps
+worst hold, func at FF                      12.09 ps     12.09 ps
 slew, load and fanout limits over           0            0
 =========================================== ============ ============
 
@@ -144,33 +148,34 @@ printed:
 The fault lay in the level's names, neither in the trial stage nor in the
 command, and the level's own hand-off netlist carried the same clash. The
 spare stage now names the tie nets ``spare_gNN_lo_T``. Attempt 2, on the
-second build, passed the same checks as attempt 3 below (frozen 7 of 7,
-equiv 6 of 6, and the timing group). Attempt 3 ran on the level as
-released, with ``--only frozen,equiv,timing,routing,drc,lvs``. The
-command (signoff 1.6d) printed:
+second build, passed frozen (7 of 7), equiv (6 of 6) and the timing
+group, and attempt 3 passed the 13 checks below as attempt 4 did. Attempt
+4 ran on the level as released, with ``--only
+frozen,equiv,timing,routing,drc,lvs``. The command (signoff 1.6d)
+printed:
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 266 s
-           note: compared only with scan_en = 0
-           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
-   PASS  frozen       7 of 7 items passed, 324 s
-   PASS  lvs          7 of 7 items passed, 373 s
+   PASS  frozen       7 of 7 items passed, 237 s
+   PASS  lvs          7 of 7 items passed, 313 s
            note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_128x64, fakeregfile_64x64
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  electrical   13 of 13 items passed, 540 s
-   PASS  parasitics   3 of 3 items passed, 542 s
-   PASS  corners      11 of 11 items passed, 544 s
-   PASS  slack        36 of 36 items passed, 544 s
-   PASS  routing      6 of 6 items passed, 717 s
-   PASS  exceptions   3 of 3 items passed, 956 s
-   PASS  constrained  19 of 19 items passed, 957 s
-   PASS  clocks       16 of 16 items passed, 957 s
-   PASS  sdc          21 of 21 items passed, 957 s
-   PASS  drc          3 of 3 items passed, 1358 s
+   PASS  equiv        6 of 6 items passed, 400 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  electrical   13 of 13 items passed, 588 s
+   PASS  parasitics   3 of 3 items passed, 590 s
+   PASS  slack        36 of 36 items passed, 592 s
+   PASS  corners      11 of 11 items passed, 592 s
+   PASS  routing      6 of 6 items passed, 816 s
+   PASS  constrained  19 of 19 items passed, 890 s
+   PASS  clocks       16 of 16 items passed, 890 s
+   PASS  exceptions   3 of 3 items passed, 890 s
+   PASS  sdc          21 of 21 items passed, 891 s
+   PASS  drc          3 of 3 items passed, 1310 s
            note: the deck ran on 36 of the die's 154 windows; --seed draws others
-           note: 16760 markers lie in 13 rules that stock blocks break too, and are not judged
-   figures: wire_length_um=2.3779e+05 period_ns=1.176 setup_slack_ns=0.030443 hold_slack_ns=0.011663 timed_endpoints=23682 exceptions=9 excepted_endpoints=6404 max_delays_ns=3.528
+           note: 16858 markers lie in 12 rules that stock blocks break too, and are not judged
+   figures: wire_length_um=2.3673e+05 period_ns=1.176 setup_slack_ns=0.032344 hold_slack_ns=0.011646 timed_endpoints=23682 exceptions=9 excepted_endpoints=6404 max_delays_ns=3.528
    SIGNOFF PARTIAL tdmr_b_trial (not signed off): 13 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
 
 The frozen check, which keeps ``base_layers``, ``logic``, ``ports``,
