@@ -256,3 +256,62 @@ R8   note     The port arcs of the models slow by up to 197  Every port budget s
               ps (AHB setup at SS), and the input hold arcs  the integration notes (section 13) list the    ``slack``; the view checks
               fall.                                          changes.                                       ``make eco2-check-views``
 ==== ======== ============================================== ============================================== ==============================
+
+5 Release 1.4: revision B
+=========================
+
+The hazards of carrying spare cells in a new layout, and of running the
+recovery stage in the flow, were listed before the level's first
+sign-off run, and those that its runs raised were added. Each is given in
+the following table with what the flow does about it and the test or run
+that covers it.
+
+==== ======== ============================================== ============================================== ==============================
+Id   Severity Hazard                                         Handling                                       Covered by
+==== ======== ============================================== ============================================== ==============================
+S1   error    A spare flip-flop on the clock tree adds       Each joins the leaf of its nearest ``clk_ch``  Sign-off ``slack``, clock skew
+              sinks, buffers and clock power, and a          sink after the tree is built, through clock    and ``power_mw`` goal; ``make
+              ``dont_touch`` sink stops the tree builder.    gates, and is not ``dont_touch``               spares-check`` (each ``CLK``
+              Built as sinks, 48 took 47 leaf buffers and    (specification, section 14.5).                 on a tree net)
+              0.17 mW (first build of the level).
+S2   error    A tie net with many inputs, or one spread over Two tie cells a group, at most 10 inputs on    ``make spares-check`` (inputs
+              the die, breaks fanout or antenna rules; a     each, within the group; gates, ties and tie    on their group's tie net,
+              repair stage could buffer, resize or remove    nets ``dont_touch``.                           fanout; seen to fail on a
+              them.                                                                                         removed spare and a floating
+                                                                                                            input); sign-off
+                                                                                                            ``electrical``, ``antenna``,
+                                                                                                            ``drc``
+S3   error    The ECO stage's clean-up removes buffers and   It skips ``dont_touch`` cells                  ``make spares-check`` (counts
+              inverters without a load, which every spare    (``flow/chains.tcl``).                         by kind)
+              buffer and inverter is.
+S4   error    The scan stitcher takes every scan flip-flop,  The stitcher skips a flip-flop whose scan      ``make scan-shift`` (16
+              spares too, into the chains (seen: the first   enable is on a ``dont_touch`` net; the checks  chains) and the floorplan
+              build stopped at a tie net), and the chain     accept one on no chain only with ``SE`` and    check, each seen to fail on a
+              checks count every scan flip-flop.             ``SI`` on a low tie cell.                      copy with one spare's ``SE``
+                                                                                                            on ``scan_en``
+S5   error    Spares in the equivalence, ``rtl``, LVS and    Outputs unloaded, inputs tied; the netlist,    Sign-off ``equiv``, ``rtl``,
+              four-state checks: cells and registers that    GDS and SPEF carry them like any cell.         ``lvs``, ``gatesim``; ``make
+              the RTL lacks.                                                                                xcheck`` on the netlist
+S6   error    A tie cell and its net of the same name make a The nets are ``spare_gNN_lo_T`` (seen: the     Sign-off ``gatesim`` and
+              netlist that a Verilog reader refuses.         first sign-off run stopped on it).             ``ir``, which read the netlist
+S7   error    The recovery stage, tuned on the ECO layouts,  The same guard; the level's own setup goal of  Sign-off ``setup_slack_ns``
+              runs on a new placement with other paths.      +23.5 ps.                                      and ``hold_slack_ns``
+S8   gap      The recovery's own wire check compares the     At revision B the GDS check of release 1.3     ``make eco2`` at revision B
+              stage's extraction with the start's, and at    (threshold swaps only against the start's GDS) (``gds_threshold_diff.py``)
+              revision B they differ on some hundreds of     takes its place; the cause of the extraction's
+              nets by up to 0.4% with every wire equal.      difference is not known.
+S9   error    A spare used on a path with little slack: RVT  The level keeps 2% of the period of setup      Run trial-01 on a net with
+              spares are slower than the LVT logic that the  slack; a fix on a tighter path needs another   room; a fix on a tight path is
+              recovery leaves on tight paths.                route (specification, section 14.3).           not tried
+S10  error    A metal-only change that moves a cell, fill or The trial's stage changes only the two         Run trial-01: sign-off
+              a clock-tree wire is no metal-only change; the inverters' pins and routes only the touched    ``frozen`` with
+              router also rewires neighbours.                nets.                                          ``base_layers`` and
+                                                                                                            ``clock_tree``, ``equiv``,
+                                                                                                            ``slack``, ``drc`` and ``lvs``
+S11  gap      A spare flip-flop on a leaf that feeds the     Each joins the leaf of its nearest sink, so 46 The flow's timer on the
+              clock gates has its clock up to 123 ps before  of 48 have their neighbours' latency and clock working build; the models'
+              its neighbours' at SS, so a register stage     gate; for two the nearest sink is a clock      minimum clock tree path
+              made from it loses that much hold margin (seen gate's pin, and their clock comes 80 and 108   (integration notes, section
+              on the third build of the level).              ps early.                                      14); not corrected in this
+                                                                                                            release
+==== ======== ============================================== ============================================== ==============================

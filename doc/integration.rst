@@ -512,3 +512,65 @@ The AHB address-phase inputs are ``ahb_haddr``, ``ahb_hwrite``,
 ``ahb_hsize``, ``ahb_hsel``, ``ahb_htrans`` and ``ahb_hready``, whose
 registers have the most slack of the block, 1.1 ns of budget against a
 2.5 ns period. The arcs are those of the views of run eco2-01, attempt 2.
+
+14 Release 1.4: revision B
+==========================
+
+Revision B, ``tdmr_b``, is a full-layer revision of the 850 MHz block with
+the function of release 1.2 (the flags of section 12), spare cells in its
+base layers and the threshold recovery of release 1.3 in its flow
+(specification, sections 13 and 14). It has the ports, pins, supply pins
+and outline of the 850 MHz block: its hand-off LEF has the size and pins
+of ``tdmr``'s, shape for shape (``make check-views-b``). Its views are
+written to ``build/b/eco2/handoff/`` with the names of section 2, from
+the constraints of the ECO levels. Software sees the block of release
+1.2, with no change.
+
+For the chip it replaces ``tdmr_eco2`` as a new set of masks, all layers.
+Every cell is placed anew, so the port arcs move, within every port budget
+of section 6 at sign-off. The largest change of each kind of arc against
+``tdmr_eco2`` at the first point of its table (``make arcs-b``) is given in
+the following table in ps, as the largest fall and the largest rise over
+the arcs of each row.
+
+========================================================= =============== ===============
+Arcs                                                      SS, fall / rise FF, fall / rise
+========================================================= =============== ===============
+clock to ``afe_phase*``                                   -3.9 / +18.5    -0.6 / +10.0
+clock to ``sd_*``                                         -39.5 / +37.1   -15.2 / +15.2
+clock to ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp`` -44.2 / +9.0    -18.2 / +1.7
+clock to ``scan_out``                                     -133.2 / +113.7 -49.1 / +46.0
+setup of ``afe_sample*``                                  -30.3 / +15.8   -12.6 / +8.5
+setup of ``fmt_hold``                                     +0.0 / +1.3     -1.8 / +0.0
+setup of the AHB address-phase inputs                     -100.6 / +64.5  -48.9 / +29.9
+setup of ``ahb_hwdata``                                   -26.5 / +35.3   -11.0 / +17.2
+setup of ``scan_in``                                      -15.8 / +64.6   -9.0 / +28.4
+hold of the inputs                                        -56.6 / +30.0   -24.6 / +13.9
+clock tree path, ``clk_ch``                               -78.9 / +0.0    -42.5 / +1.6
+clock tree path, ``clk_fab``                              -4.9 / +0.0     -3.5 / +0.0
+minimum pulse width, ``clk_ch`` / ``clk_fab``             -1.3 / +1.9     -0.3 / +1.7
+minimum period, ``clk_ch``                                +0.0 / +0.1     -6.2 / +0.0
+minimum period, ``clk_fab``                               +0.0 / +22.6    +0.0 / +6.3
+========================================================= =============== ===============
+
+The clock-to-output arcs of ``scan_out`` and the setup arcs of the AHB
+address-phase inputs move most, both ways, since their registers sit
+elsewhere in the new placement; every port budget still holds at
+sign-off. The minimum clock tree path of ``clk_ch`` falls by 78.9 ps at
+SS. The earliest register clock pins of the layout are those of two spare
+flip-flops that hang on a net that feeds clock gates (specification,
+section 14.5): 142.1 and 170.3 ps at SS in the flow's timer, against
+207.7 ps at the earliest other register (working build). The chip takes
+the model's figure as it stands.
+
+The spare cells add no port and no arc. A later fix made with them is a
+metal-only change: it keeps every cell, fill cell and place, so the base
+layers (wells, diffusion, gate, threshold layers and the cells' local
+interconnect and ``V0``) stay, and only the routing and via masks that
+its new wires cross change, at most ``M1`` to ``M7`` and ``V1`` to
+``V6``; ``M8``, ``M9`` and the block's supply straps stay. The trial of
+run trial-01, two spare inverters wired into one net, changed the masks
+of ``M1`` (the enclosures of new ``VIA12`` cuts), ``V1``, ``M2``, ``V2``
+and ``M3`` only (``scripts/gds_layers_diff.py``). Such a
+fix is delivered as a new GDS, netlist, SPEF and timing views, with the
+LEF unchanged, and its record gives the masks that changed.

@@ -1069,3 +1069,275 @@ The hold guard stops 4 cells at 850 MHz, in the fabric side, and 104 at
 flip-flops keep their threshold by rule, and the 264 tie cells of each
 level are not tried. At 1.0 GHz 2,474 SLVT cells remain (5.6% of the
 cells, against 8.8%), and they carry 47% of the remaining leakage.
+
+13 Revision B
+=============
+
+13.1 Level
+----------
+
+Revision B (``tdmr_b``) is a full-layer revision of the 850 MHz block. It
+has the function of release 1.2: the frozen RTL with the patch of release
+1.2 (``eco/eco1.patch``), the patched model, bench and cases, as the ECO
+levels build them, and the constraints of the ECO levels
+(``constraints/eco1/``). It is laid out anew by the main flow, with spare
+cells in its base layers (section 14) and the threshold recovery of
+release 1.3 (section 12) as a stage of its flow, in the outline, pins and
+memory places of the 850 MHz block. It is signed off at the 850 MHz
+limits, unchanged, with two goals of its own: a worst setup slack of at
+least +23.5 ps (2% of the period after the recovery, room for a path
+through a spare) and a workload power of at most 43.274 mW, that of
+``tdmr_eco1``, the same function before recovery.
+
+13.2 Flow
+---------
+
+``make REVISION=b`` runs the stages of the 850 MHz block on the patched
+RTL into ``build/b/``: synthesis, scan flip-flops and floorplan, grid,
+global placement, the spare cells (``flow/spares.tcl``), scan stitching,
+repair and detailed placement, clock tree, routing, hold repair on
+extracted wires and fill. The recovery stage of release 1.3
+(``flow/eco2.tcl``) then runs on the routed and filled layout into
+``build/b/eco2/``, with its guard of section 12.4, and writes the final
+database, GDS and hand-off views. The spare stage reads its kinds, counts
+and settings from ``flow/spares.plan``, and the Makefile's ``SPARES``
+setting turns it on, so that a grade can take it without another script.
+The synthesized netlist equals that of ``tdmr_eco1``, byte for byte.
+
+13.3 Floorplan as built
+-----------------------
+
+Revision B keeps the outline (133.596 x 106.920 um), the pin positions and
+order and the memory places of the 850 MHz block. The pins come from the
+850 MHz block's pin table, as at the 1.0 GHz grade, since the pin placer
+orders pins by the netlist and moved 122 of them on the first build of
+the level (view check against the 850 MHz LEF). The floorplan script
+places the memories by their rules, and they land where the 850 MHz
+block has them, so no run gave a reason to move one. Synthesis
+gives 38,510 cells, 5,671 of them registers, and the floorplan
+reaches 53.07% utilization (53 +/- 1%). The timing-driven placement
+finds the data flow of section 8 again, with the spare groups spread over
+the standard-cell area as ``runs/layout-b.png`` shows. After layout the
+level has 43,522 cells, the 528 spare and tie cells included, with 292
+clock buffers, and 236,734 um of signal wire (run release-1.4).
+
+13.4 Measured figures
+---------------------
+
+The figures of revision B are given in the following table beside those
+of ``tdmr_eco2``, the same function on the layout of release 1.0 with the
+same recovery, from runs release-1.4 and release-1.3.
+
+====================================== ===================== =====================
+Figure                                 ``tdmr_b``            ``tdmr_eco2``
+====================================== ===================== =====================
+setup slack, SS (goal +23.5 ps)        +32.34 ps             +29.96 ps
+hold slack, FF                         +11.65 ps             +12.59 ps
+power, workload at TT (goal 43.274 mW) 43.011 mW             42.807 mW
+clock power, workload at TT            1.776 mW              1.745 mW
+leakage, SS, all standard cells        216.85 uW             210.99 uW
+leakage, SS, without the spares        215.91 uW (102.3%)    \-
+leakage, SS, of the spares             0.94 uW               \-
+held-power ratio, TT / SS              5.10% / 6.75%         5.09% / 6.73%
+cells moved LVT to RVT by the recovery 34,805                34,086
+cells left below RVT                   8,153                 7,951
+IR drop, worst rail                    2.44%                 2.43%
+utilization at the floorplan           53.07%                53.12%
+cells after synthesis / layout         38,510 / 43,522       38,510 / 42,073
+====================================== ===================== =====================
+
+The leakage without the spares is 102.3% of ``tdmr_eco2``'s (target at
+most 105%), by Liberty's state-independent figures (``make leakage-b``).
+The new placement leaves a few more cells below RVT, most of them in the
+branch metrics and the ACS, where setup stops them as in ``tdmr_eco2``.
+
+14 Spare cells
+==============
+
+14.1 Kinds and counts
+---------------------
+
+A metal-only fix of this block most likely inverts or gates a term,
+changes a constant or a compare, muxes a value, adds a sticky bit or adds
+one more register stage. The release 1.2 ECO, the one change this block
+has seen, added 106 cells at 850 MHz: 33 inverters, 27 OR and NOR gates
+of two to five inputs, 13 AND and NAND gates, 18 AND-OR and OR-AND gates,
+4 XOR and XNOR gates, 6 scan flip-flops, 4 buffers and a clock gate. A
+group of spares holds the following cells, so that one group can make a
+small change of each kind, and its inverters can also make a wider gate
+of either sense from a NAND or NOR.
+
+================ ========= ===== ==============================================
+Kind             Cell      Count Use
+================ ========= ===== ==============================================
+``inv``          INVx2     2     an inverted term; a pair in series buffers or
+                                 delays a net
+``buf``          BUFx4     1     a load split or a long wire
+``nand2``        NAND2x1   1     a gated term, an AND or OR with the inverters
+``nor2``         NOR2x1    1     a gated term, an OR or AND with the inverters
+``xnor2``        XNOR2x1   1     one bit of a changed constant or compare
+``aoi21``        AOI21x1   1     a sticky bit with the flip-flop (set or hold)
+``aoi22``        AOI22x1   1     a muxed value, with an inverter
+``dff``          SDFHx1    1     one more register stage or a sticky bit
+tie              TIELOx1   2     the inputs of the group (section 14.4)
+================ ========= ===== ==============================================
+
+The block has 48 groups: 432 spare cells and 96 tie cells, 1.12% of the
+38,510 cells after synthesis (the requirement asks for about 1 to 2%).
+The spares take 58 um2, 0.4% of the core. The kinds, counts and settings
+stand in ``flow/spares.plan``, which the stage and the check read.
+
+14.2 Groups and places
+----------------------
+
+The groups are placed by query after global placement
+(``flow/spares.tcl``). The logic cells of the global placement are
+counted in bins of 2 um, and a k-means over the bins, weighted by their
+cells and started from a regular grid of 48 points over the core, moves
+each group to the centre of the logic nearest to it (40 rounds). The
+groups therefore gather where the logic is dense, and a region without
+logic, such as a memory, gets none. Each group stands as one row of cells
+at its point, and detailed placement legalises it with the rest. The
+groups by unit (the unit of most of the 20 registers nearest to each) are
+given in the following table.
+
+=================== ====== =====
+Unit                Groups Cells
+=================== ====== =====
+``deskew0``         3      33
+``deskew1``         1      11
+``equalizer1``      3      33
+``coefficients0``   1      11
+``timing_loop0``    2      22
+``expected0``       5      55
+``expected1``       7      77
+``branch_metric``   11     121
+``acs``             1      11
+``exchange``        1      11
+``traceback``       5      55
+``survivor_memory`` 1      11
+``sample_delay``    2      22
+``zone``            5      55
+all                 48     528
+=================== ====== =====
+
+The largest Manhattan distance from any register of the block to the
+nearest spare of each kind, cell centre to cell centre, is at most 20 um,
+which ``make spares-check`` holds. The largest distances measured on the
+layout of run release-1.4 are given in the following table, by the unit
+of the register.
+
+=================== ========= ===== ===== ===== ===== ===== ===== ===== =====
+Unit                Registers inv   buf   nand2 nor2  xnor2 aoi21 aoi22 dff
+=================== ========= ===== ===== ===== ===== ===== ===== ===== =====
+``input``           27        14.71 14.58 14.45 14.12 13.09 13.15 12.66 13.23
+``deskew0``         224       13.09 12.80 12.28 11.69 11.91 12.34 12.82 13.77
+``deskew1``         224       15.80 16.09 16.33 16.39 15.69 15.96 16.01 15.77
+``equalizer0``      281       13.26 13.34 13.26 13.37 12.93 13.15 13.10 13.07
+``equalizer1``      281       12.01 12.20 12.18 12.12 12.07 12.12 12.18 11.83
+``coefficients0``   157       12.82 13.34 13.15 13.74 14.01 14.77 15.25 16.20
+``coefficients1``   157       13.53 14.31 13.80 14.34 14.34 14.50 14.61 15.66
+``timing_loop0``    196       13.37 13.88 14.23 14.55 15.04 15.58 16.07 17.12
+``timing_loop1``    196       13.10 13.77 14.45 14.77 15.04 15.58 15.74 16.69
+``expected0``       640       15.63 16.09 16.44 16.77 17.25 17.79 18.39 18.74
+``expected1``       640       15.20 15.34 15.20 15.20 15.69 15.63 15.36 14.90
+``branch_metric``   720       14.71 15.50 15.63 16.01 16.71 16.82 17.63 18.58
+``acs``             224       14.71 14.90 14.98 15.04 14.55 14.66 15.47 16.42
+``exchange``        102       12.82 13.34 13.53 13.80 14.61 14.61 14.07 13.99
+``traceback``       602       12.99 13.45 13.37 13.36 13.47 13.74 13.47 14.42
+``survivor_memory`` 129       13.90 13.61 13.26 12.77 12.61 13.15 13.64 12.80
+``sample_delay``    229       13.69 13.39 13.04 12.72 11.96 11.85 11.10 10.48
+``delay_memory``    121       12.77 12.47 12.12 11.80 11.58 10.94 10.72 10.42
+``zone_apply``      3         13.04 13.66 14.17 14.23 14.71 15.25 15.74 16.69
+``zone``            430       13.42 14.31 13.74 14.28 14.28 14.88 15.52 16.47
+``ahb``             88        13.69 13.39 13.47 13.10 12.39 12.93 13.42 14.36
+all                 5,671     15.80 16.09 16.44 16.77 17.25 17.79 18.39 18.74
+=================== ========= ===== ===== ===== ===== ===== ===== ===== =====
+
+14.3 Threshold voltage
+----------------------
+
+The spares and their tie cells are RVT. A spare has no path until a fix
+uses it, and a fix's few cells are mostly on paths with room, since the
+recovery of section 12 leaves four fifths of the logic RVT with the setup
+guard of section 12.4, so the fix's path is no slower than its
+neighbours'. RVT keeps the spares' leakage at about 0.4% of the block's
+at SS (section 13.4). The stage takes another threshold by the setting
+``FLOW_SPARE_FLAVOUR``, so that the 1.0 GHz grade could use LVT spares.
+A spare cannot change threshold after the base layers are made, since
+the threshold layers are base layers; a path through a spare with less
+room than that of section 12.4 needs a faster route or another spare.
+
+14.4 Ties
+---------
+
+Each group has two tie cells (``TIELOx1``), on nets ``spare_gNN_lo_0``
+and ``spare_gNN_lo_1``: the first holds the inputs of the inverters, the
+buffer, the NAND, the NOR and the XNOR (9 pins), the second those of the
+AOI gates and the flip-flop's ``D``, ``SE`` and ``SI`` (10 pins). Every
+input is held low, which keeps each gate's output at a known level and
+the flip-flop loading zeros. One tie cell for each input would take 19
+cells a group; one for the group would give a fanout of 19. Two keep the
+fanout at 10, within one group a few microns wide, so a tie net is short
+and carries no antenna risk. A fix moves an input from the tie net to its
+signal and leaves the tie net on the group's other inputs. Gates, tie
+cells and tie nets are ``dont_touch``, so that the repair stages neither
+remove nor resize them, and every spare output is left unloaded.
+
+14.5 Spare flip-flops
+---------------------
+
+The spare flip-flop is the block's scan flip-flop (``SDFHx1``), so that a
+fix can also put a new register into a scan chain by metal. Its clock is
+``clk_ch``. Its clock pin stays open through placement, and once the tree
+is built the clock tree stage connects it to the leaf net of ``clk_ch``
+whose nearest sink lies nearest to it, through buffers and clock gates
+(``flow/cts.tcl``). A spare flip-flop therefore has the clock latency and
+the clock gate of the registers around it, so a register stage or sticky
+bit made from it holds when its neighbours hold and times as they do, and
+a fix needs no new clock wiring (the early sign-off run of CI therefore
+reads the layout with the tree, where every register is clocked); a fix
+that needs a free-running register
+moves the pin by metal to a leaf that feeds a clock gate, nearby in every
+region. Two other ways were built and measured. As sinks of the tree, the
+spare flip-flops took 47 leaf buffers of their own (334 clock buffers
+against 287 in the 850 MHz block) and 0.17 mW more clock power, which left
+the level only 0.07 mW under its power goal. Hung on the ungated leaves,
+which feed the clock gates, they had their clock up to 123 ps before the
+median register at SS, so a register stage made from one would have lost
+that much hold margin at its loads. On the leaves of their neighbours
+they add no clock buffer: the tree has 292 clock buffers, against 287 in
+the 850 MHz block, whose tree has one clock gate fewer. The rule takes the
+nearest sink of any kind, and for two of the 48, ``spare_g37_dff_0`` and
+``spare_g40_dff_0``, that sink is a clock gate's pin on a net that also
+drives clock buffers, so their clock arrives at 170.3 and 142.1 ps at SS
+against about 250 ps at the registers around them (working build). A fix
+that makes a register stage from either moves its clock pin by metal to
+a register leaf nearby, or times it so; the rule should take the nearest
+flip-flop only, which a later build can do.
+
+The spare flip-flop is not ``dont_touch``, since the tree builder refuses
+such a sink. The scan flip-flop has no reset, as every scan flip-flop of
+the block; a fix that needs a reset gates ``D`` with a spare gate. Its
+``D``, ``SE`` and ``SI`` are tied low, so it joins no scan chain (the
+chain stitcher skips a flip-flop whose scan enable is on a ``dont_touch``
+net, and the scan-shift, floorplan and view checks accept a scan
+flip-flop on no chain only when its ``SE`` and ``SI`` are on a low tie
+cell) and shifts nothing; the 16 chains keep their lengths. In four-state
+simulation its ``QN`` is X from power-up until its first clock edge and 1
+after it, and nothing reads it. The clock pins of the 48 spare flip-flops
+count in the clock power of the workload (section 13.4).
+
+14.6 Using a spare
+------------------
+
+A metal-only change disconnects the spare's inputs from its tie net,
+connects them to its signals and its output to its loads, and routes only
+the touched nets. The cells, their places, the fill and every base layer
+stay, so only the routing and via masks that the new wires cross change;
+the integration notes, section 14, give the masks. Run trial-01 made such a
+change on a copy of the layout: it put the two inverters of one group in
+series into a net with 616 ps of setup slack, routed four nets again with
+no DRC marker, and the sign-off command's frozen check, keeping the base
+layers, the logic and the clock tree, passed with the equivalence,
+timing, routing, DRC and LVS checks.
