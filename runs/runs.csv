@@ -79,3 +79,6 @@ eco2-01,2026-12-24,59e9493,eco2,0.0300,0.0,0.0126,0,0,6005.9,38510,recovery atte
 ci-01,2026-12-24,1620647,ci,,,,,,,,CI in three lanes with the 1.0 GHz early run and the recovery levels: passed in 12 min 20 s
 release-1.3,2026-12-24,309d75d,signoff,0.0300,0.0,0.0126,0,0,6005.9,38510,recovery level tdmr_eco2 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals; 30 release bars); 34086 cells to RVT; SS leakage 34.8% of the start's; own checks pass
 release-1.3,2026-12-24,309d75d,signoff,0.0202,0.0,0.0116,0,0,6225.9,39744,recovery level tdmr_1ghz_eco2 from a clean checkout: SIGNOFF PASS (29 checks with frozen and goals; 30 release bars); 33533 cells moved up; SS leakage 48.6% of the start's; SLVT 5.62%; own checks pass
+trial-01,2026-12-24,90a50d6,trial,0.0323,0.0,0.0116,0,0,6176.1,38510,metal-only trial on tdmr_b: spare_g15 inverter pair into net _42668_; 4 nets rerouted; frozen with base_layers passed; 13 checks passed (PARTIAL with --only)
+ci-02,2026-12-24,f6afc13,ci,,,,,,,,CI with revision B through the clock tree and its early run: passed in 15 min 23 s beside the release run
+release-1.4,2026-12-24,90a50d6,signoff,0.0323,0.0,0.0116,0,0,6176.1,38510,revision B tdmr_b from a clean checkout: SIGNOFF PASS (28 checks with goals; 29 release bars); 528 spare cells in 48 groups; leakage without spares 102.3% of tdmr_eco2; power 43.011 mW; own checks pass

@@ -83,6 +83,27 @@ tdmr_1ghz_eco2,setup_slack_ns,0.020226
 tdmr_1ghz_eco2,synth_cells,39744
 tdmr_1ghz_eco2,timed_endpoints,23682
 tdmr_1ghz_eco2,wire_length_um,235038
+tdmr_b,bench_active_from_ns,1549.48
+tdmr_b,bench_active_to_ns,2960.68
+tdmr_b,bench_cycles,7313
+tdmr_b,bench_decision_latency_edges,329
+tdmr_b,bench_held_from_ns,3060.64
+tdmr_b,bench_held_to_ns,4471.84
+tdmr_b,bench_loop_latency_cycles,17
+tdmr_b,bench_throughput_gbps,1.7007
+tdmr_b,cell_area_um2,6176.06
+tdmr_b,core_area_um2,14025.5
+tdmr_b,die_area_um2,14284.1
+tdmr_b,excepted_endpoints,6404
+tdmr_b,exceptions,9
+tdmr_b,hold_slack_ns,0.011646
+tdmr_b,max_delays_ns,3.528
+tdmr_b,period_ns,1.176
+tdmr_b,power_mw,43.0113
+tdmr_b,setup_slack_ns,0.032344
+tdmr_b,synth_cells,38510
+tdmr_b,timed_endpoints,23682
+tdmr_b,wire_length_um,236734
 tdmr_eco1,bench_active_from_ns,1549.48
 tdmr_eco1,bench_active_to_ns,2960.68
 tdmr_eco1,bench_cycles,7313
