@@ -296,10 +296,14 @@ S6   error    A tie cell and its net of the same name make a The nets are ``spar
               netlist that a Verilog reader refuses.         first sign-off run stopped on it).             ``ir``, which read the netlist
 S7   error    The recovery stage, tuned on the ECO layouts,  The same guard; the level's own setup goal of  Sign-off ``setup_slack_ns``
               runs on a new placement with other paths.      +23.5 ps.                                      and ``hold_slack_ns``
-S8   gap      The recovery's own wire check compares the     At revision B the GDS check of release 1.3     ``make eco2`` at revision B
-              stage's extraction with the start's, and at    (threshold swaps only against the start's GDS) (``gds_threshold_diff.py``)
-              revision B they differ on some hundreds of     takes its place; the cause of the extraction's
-              nets by up to 0.4% with every wire equal.      difference is not known.
+S8   error    The recovery's own wire check compares the     At revision B the start is extracted again in  ``make eco2`` at revision B
+              stage's extraction with the start's. Revision  the recovery's session and the final           (``SPEF PASS``, seen to fail
+              B's layout stages read no Liberty for its RVT  extraction is compared with that. The GDS      on a copy with one M4 wire
+              spare gates and tie cells, and the extractor   check of release 1.3 (threshold swaps only     0.576 um longer) and
+              then gives their pins capacitance, so the      against the start's GDS) stays as well.        ``gds_threshold_diff.py``
+              flow's own SPEF differs on 861 nets (the tie
+              nets and nets beside the spares) with every
+              wire equal.
 S9   error    A spare used on a path with little slack: RVT  The level keeps 2% of the period of setup      Run trial-01 on a net with
               spares are slower than the LVT logic that the  slack; a fix on a tighter path needs another   room; a fix on a tight path is
               recovery leaves on tight paths.                route (specification, section 14.3).           not tried

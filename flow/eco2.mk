@@ -78,17 +78,27 @@ $(ECO2_FLOW)/eco2.odb: $(ECO2_STAMPS)/eco2-recover.sha
 # ----------------------------------------------------------------------------
 
 # No wire moves, so the final extraction must give every net the start's
-# connections, elements and total capacitance. At revision B the stage's
-# extraction of the recovered layout differs from the start's on some
-# hundreds of nets by up to 0.4% of their capacitance, with every wire
-# equal in the DEF (first build of the level; cause not found), so there
-# the GDS check after the stream takes its place: threshold swaps and
-# nothing else against the start's GDS.
+# connections, elements and total capacitance. Revision B's layout stages
+# read no Liberty for its RVT spare gates and tie cells, and there the
+# extractor gives those cells' pins capacitance of their own. The flow's
+# SPEF of the start therefore differs from the recovery's extraction on
+# 861 nets, the tie nets and nets beside the spares, with every wire
+# equal. At revision B the start is extracted again in the recovery's
+# session for the check, and the GDS check after the stream (threshold
+# swaps and nothing else against the start's GDS) stays as well.
 ifeq ($(REVISION),b)
-ECO2_WIRES_CHECK =
+ECO2_WIRES_START = $(ECO2_FLOW)/start.spef
+ECO2_WIRES_CHECK = python3 scripts/spef_compare.py $(ECO2_WIRES_START) $(ECO2_FLOW)/final.spef
 ECO2_GDS_CHECK   = python3 scripts/gds_threshold_diff.py $(ECO2_FROM)/tdmr.gds $@
 ECO2_GDS_START   = $(ECO2_FROM)/tdmr.gds
+
+$(ECO2_STAMPS)/eco2-extract.sha: $(ECO2_FROM_VIEWS) FORCE
+	$(call hash,eco2-extract,$(ECO2_FROM)/tdmr.odb flow/eco2_extract.tcl $(ECO2_SCRIPTS))
+
+$(ECO2_FLOW)/start.spef: $(ECO2_STAMPS)/eco2-extract.sha
+	$(call eco2_layout,eco2_extract)
 else
+ECO2_WIRES_START =
 ECO2_WIRES_CHECK = python3 scripts/spef_compare.py $(ECO2_FROM_SPEF) $(ECO2_FLOW)/final.spef
 ECO2_GDS_CHECK   =
 ECO2_GDS_START   =
@@ -99,10 +109,11 @@ eco2-final: $(ECO2_FINAL)/tdmr.def
 $(ECO2_STAMPS)/eco2-final.sha: $(ECO2_FLOW)/eco2.odb FORCE
 	$(call hash,eco2-final,$(ECO2_FLOW)/eco2.odb flow/eco2_final.tcl scripts/spef_compare.py $(ECO2_SCRIPTS))
 
-$(ECO2_FINAL)/tdmr.def: $(ECO2_STAMPS)/eco2-final.sha
+# A failed check removes the DEF, so that the next run checks again.
+$(ECO2_FINAL)/tdmr.def: $(ECO2_STAMPS)/eco2-final.sha $(ECO2_WIRES_START)
 	@mkdir -p $(ECO2_FINAL)
 	$(call eco2_layout,eco2_final)
-	$(ECO2_WIRES_CHECK)
+	$(ECO2_WIRES_CHECK) || { rm -f $@; exit 1; }
 	cp $(ECO2_FLOW)/final.spef $(ECO2_FINAL)/tdmr.spef
 
 eco2-gds: $(ECO2_FINAL)/tdmr.gds
