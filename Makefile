@@ -391,8 +391,9 @@ early: $(FLOW)/$(EARLY_STAGE).odb
 # The checks of every landing: the bench, coverage and mutants of the 850
 # MHz block, the bench of the 1.0 GHz grade at its period, each grade and
 # revision B, with its spare cells, through placement (revision B through
-# its clock tree) with its early sign-off run, and for each ECO level the
-# patch applied, its bench, and its constraints on its synthesized netlist.
+# its clock tree) with its early sign-off run, and for each ECO level and
+# revision B1 the patch applied, its bench, and its constraints on its
+# synthesized netlist, with mutants of the RTL that revision B1 changes.
 # Every step runs whose inputs can be made, any failure fails the target,
 # and each step's times go to build/ci-times.txt.
 CI_STEPS        := build/ci-steps.txt
@@ -424,6 +425,12 @@ ci-sources: | build
 	if [ "$(CI_ECO)" = yes ]; then \
 	  $(CI_STEP) flow-b $(MAKE) ci-flow cts REVISION=b || status=1; \
 	  $(CI_STEP) early-b $(MAKE) early REVISION=b || status=1; \
+	  $(CI_STEP) b1-src $(MAKE) b1-src REVISION=b || status=1; \
+	  $(CI_STEP) bench-b1 signoff run signoff/tdmr_b1.toml --only lock,design,bench \
+	    --out build/b/b1/signoff/ci -j $(SIGNOFF_CORES) || status=1; \
+	  $(CI_STEP) mutants-b1 signoff run signoff/tdmr_b1_mutants.toml --only mutants \
+	    --out build/b/b1/signoff/mutants -j $(SIGNOFF_CORES) || status=1; \
+	  $(CI_STEP) early-b1 $(MAKE) early-b1 REVISION=b || status=1; \
 	else echo "revision B did not run: no patched sources"; status=1; fi; \
 	exit $$status
 
@@ -565,7 +572,7 @@ STEP_TIMES        := build/steps.txt
 STEP               = sh scripts/ci_step.sh $(STEP_TIMES)
 
 LEVEL_STEPS   := signoff-tdmr signoff-tdmr_eco1 signoff-tdmr_eco2 \
-                 signoff-tdmr_1ghz signoff-tdmr_1ghz_eco1 signoff-tdmr_1ghz_eco2 signoff-tdmr_b
+                 signoff-tdmr_1ghz signoff-tdmr_1ghz_eco1 signoff-tdmr_1ghz_eco2 signoff-tdmr_b signoff-tdmr_b1
 RELEASE_STEPS := $(patsubst signoff-%,release-%,$(LEVEL_STEPS))
 
 signoff release: | build
@@ -591,6 +598,8 @@ $(STEPS)/layout-1ghz:
 	$(call step,layout-1ghz,$(MAKE) place layout GRADE=1ghz)
 $(STEPS)/layout-b:
 	$(call step,layout-b,$(MAKE) place layout REVISION=b)
+$(STEPS)/layout-b1: $(STEPS)/layout-b
+	$(call step,layout-b1,$(MAKE) b1 REVISION=b)
 $(STEPS)/eco1-850: $(STEPS)/layout-850
 	$(call step,eco1-850,$(MAKE) eco1 GRADE=)
 $(STEPS)/eco1-1ghz: $(STEPS)/layout-1ghz
@@ -616,6 +625,8 @@ $(STEPS)/signoff-tdmr_1ghz_eco2: $(STEPS)/eco2-1ghz
 	$(call step,signoff-tdmr_1ghz_eco2,$(MAKE) signoff-eco2 GRADE=1ghz)
 $(STEPS)/signoff-tdmr_b: $(STEPS)/layout-b $(STEPS)/layout-850
 	$(call step,signoff-tdmr_b,$(MAKE) signoff-b)
+$(STEPS)/signoff-tdmr_b1: $(STEPS)/layout-b1 $(STEPS)/layout-850
+	$(call step,signoff-tdmr_b1,$(MAKE) signoff-b1)
 
 # Release bars, each level in a folder of its own
 $(STEPS)/release-tdmr: $(STEPS)/signoff-tdmr
@@ -632,6 +643,8 @@ $(STEPS)/release-tdmr_1ghz_eco2: $(STEPS)/signoff-tdmr_1ghz_eco2
 	$(call step,release-tdmr_1ghz_eco2,signoff run signoff/tdmr_1ghz_eco2.toml -j $(STEP_CORES) --out build/1ghz/eco2/signoff/release --release)
 $(STEPS)/release-tdmr_b: $(STEPS)/signoff-tdmr_b
 	$(call step,release-tdmr_b,signoff run signoff/tdmr_b.toml -j $(STEP_CORES) --out $(B_LEVEL)/signoff/release --release)
+$(STEPS)/release-tdmr_b1: $(STEPS)/signoff-tdmr_b1
+	$(call step,release-tdmr_b1,signoff run signoff/tdmr_b1.toml -j $(STEP_CORES) --out $(B1_LEVEL)/signoff/release --release)
 
 # One grade, the one that GRADE names
 signoff-grade: | build
@@ -669,6 +682,33 @@ check-views-b: | build
 
 check-views-damage-b: | build
 	$(MAKE) check-views-damage $(B_VIEWS)
+
+# Revision B1, wired from revision B's spares, with revision B's checks on
+# its netlist, the B1 sources and its views, the spares that it leaves and
+# its masks against revision B's GDS
+B1_LEVEL := build/b/b1
+B1_VIEWS  = FLOW_THRESHOLDS=all VIEWS_WORK=$(B1_LEVEL)/views_check \
+            VIEWS_ARGS="--handoff $(B1_LEVEL)/handoff --final $(B1_LEVEL)/final \
+            --constraints constraints/eco1 --reference-lef build/handoff/tdmr.lef"
+
+.PHONY: signoff-b1 check-views-b1 check-views-damage-b1
+signoff-b1: | build
+	$(MAKE) b1 REVISION=b
+	@status=0; \
+	signoff run signoff/tdmr_b1.toml -j $(SIGNOFF_RUN_CORES) --out $(B1_LEVEL)/signoff/tdmr_b1 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-shift xcheck CHECK_NETLIST=$(B1_LEVEL)/final/tdmr.v CHECK_RTL=build/b1/src/rtl \
+	  CHECK_DESIGN=design_b1.json CHECK_WORK=$(B1_LEVEL)/verif || status=1; \
+	$(MAKE) targets TARGETS_GRADE=b1 TARGETS_DIR=$(B1_LEVEL)/targets || status=1; \
+	$(MAKE) check-views-b1 || status=1; \
+	$(MAKE) spares-check-b1 || status=1; \
+	$(MAKE) masks-check || status=1; \
+	exit $$status
+
+check-views-b1: | build
+	$(MAKE) check-views $(B1_VIEWS)
+
+check-views-damage-b1: | build
+	$(MAKE) check-views-damage $(B1_VIEWS)
 
 # The ECO level of the grade that GRADE names, with its own checks on the
 # ECO's netlist, patched RTL and views. The released level's views are the
@@ -918,6 +958,9 @@ include flow/eco2.mk
 # Release 1.4: the trial of a metal-only change on revision B's spares
 include flow/trial.mk
 
+# Release 1.5: revision B1, a functional change wired from those spares
+include flow/b1.mk
+
 # The recovery level of the grade that GRADE names, with the ECO level's
 # checks on its netlist and views, and its own on the GDS and the leakage
 .PHONY: signoff-eco2
@@ -1015,6 +1058,33 @@ spares-check: | build
 
 spares-check-damage: | build
 	python3 scripts/check_spares.py $(B_LEVEL)/final/tdmr.def --self-test $(SPARES_WORK)/damage
+
+# Revision B1's spares: the ten that its change wires, by query of their
+# loaded outputs, and the rest as at revision B
+SPARES_B1_WORK ?= $(B1_LEVEL)/spares
+
+.PHONY: spares-check-b1 spares-check-damage-b1
+spares-check-b1: | build
+	@mkdir -p $(SPARES_B1_WORK)
+	python3 scripts/check_spares.py $(B1_LEVEL)/final/tdmr.def --wired 10 --report $(SPARES_B1_WORK)/report.txt \
+	  --table $(SPARES_B1_WORK)/spares.tsv
+
+spares-check-damage-b1: | build
+	python3 scripts/check_spares.py $(B1_LEVEL)/final/tdmr.def --wired 10 --self-test $(SPARES_B1_WORK)/damage
+
+# Revision B1's GDS against revision B's: M1 and above may differ, no
+# layer below. The damage run makes its copies in a temporary folder,
+# unless MASKS_WORK names another outside the checkout.
+MASKS_CHANGED ?= $(B1_LEVEL)/final/tdmr.gds
+MASKS_WORK    ?=
+
+.PHONY: masks-check masks-check-damage
+masks-check: | build
+	python3 scripts/mask_diff.py $(B_LEVEL)/final/tdmr.gds $(B1_LEVEL)/final/tdmr.gds
+
+masks-check-damage: | build
+	python3 scripts/mask_diff.py --self-test $(if $(MASKS_WORK),--work $(MASKS_WORK)) \
+	  $(B_LEVEL)/final/tdmr.gds $(MASKS_CHANGED)
 
 # Revision B's layout with the spare cells coloured by kind
 spares-picture: runs/layout-b.png

@@ -210,6 +210,7 @@ Address        Register     Bits Field             Access Reset        Function
 0x004          ``STATUS``   3    ``channel_reset`` R      from channel channel in reset, synchronised
 0x004          ``STATUS``   4    ``saturated_0``   R      from channel reader 0 equalizer saturated, synchronised (4.5)
 0x004          ``STATUS``   5    ``saturated_1``   R      from channel reader 1 equalizer saturated, synchronised (4.5)
+0x004          ``STATUS``   7    ``revision``      R      level        1 at revision B1 (``tdmr_b1``), 0 at every earlier level
 0x004          ``STATUS``   12:8 ``last_zone``     R      0            last accepted zone
 0x008          ``ZONE_CMD`` 4:0  ``zone``          R/W    0            zone to apply on write, last accepted on read
 0x800 to 0xFFF zone memory  31:0 half word         R/W    none         zone sets (section 4.3)
@@ -349,10 +350,32 @@ power-up, scan shift          unknown until the first channel reset
 write to ``STATUS``           ignored, with an OKAY response
 ============================= ==================================================================
 
+*New at revision B1* (``tdmr_b1``)\ *.* A saturation on the first or the
+second active edge after a zone apply or a channel reset sets no flag, so
+after an apply the flags show only saturations of the new set. The rules
+of the table above change as follows at ``tdmr_b1`` and at no other
+level; ``revision`` (bit 7) reads 1 there, so firmware can tell which
+rule holds.
+
+============================= ==================================================================
+Event at ``tdmr_b1``          ``saturated_k``
+============================= ==================================================================
+first or second active edge   unchanged, whatever the equalizer output; held edges between or
+after an apply or a reset     before them do not count, so a hold only delays the window
+third active edge after it,   set on a saturation, as at the earlier levels
+and every later one
+zone apply within the window  cleared in the apply edge, and the window starts again: the next
+                              two active edges set no flag
+channel reset within the      cleared from the first reset edge, and the window starts again
+window                        when the reset ends; no set is applied then, so the flags read 0
+                              until a set is applied and has run three active edges
+============================= ==================================================================
+
 To calibrate a zone's taps, firmware commands the zone (or the same zone
 again, which clears the flags), waits for ``busy`` at 0, lets the formatter
-feed the samples to be judged, and reads ``STATUS``. A flag seen within the
-first three active edges after the apply may come from the old set. The two
+feed the samples to be judged, and reads ``STATUS``. Before ``tdmr_b1``, a
+flag seen within the first three active edges after the apply may come
+from the old set. The two
 bits, and bits 2 and 3, pass through synchronisers of their own, so one read
 near a change can show them apart; section 7.6 of the specification gives
 the bounds in ``clk_fab`` edges.

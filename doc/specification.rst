@@ -458,6 +458,12 @@ set's taps.
 After power-up, and after scan shift, the flags hold unknown values until
 the first channel reset.
 
+*New at revision B1* (``tdmr_b1``, section 15)\ *.* A flag is not set in
+the first two active edges after an apply or a channel reset, so that no
+flag comes from the old set. An apply or a reset within those edges
+starts them again, and held edges do not count. ``STATUS`` bit 7 reads 1
+at this level only.
+
 5 Hold and zone switch
 ======================
 
@@ -1341,3 +1347,181 @@ series into a net with 616 ps of setup slack, routed four nets again with
 no DRC marker, and the sign-off command's frozen check, keeping the base
 layers, the logic and the clock tree, passed with the equivalence,
 timing, routing, DRC and LVS checks.
+
+15 Revision B1
+==============
+
+15.1 Level
+----------
+
+Revision B1 (``tdmr_b1``) is a metal-only revision of revision B. Its
+function is that of revision B with two changes, carried by
+``eco/b1.patch``, which applies after ``eco/eco1.patch`` to the RTL,
+model, bench and cases in a build copy (``build/b1/src``):
+
+* a saturation on the first or second active edge after a zone apply or
+  a channel reset sets no flag (section 4.9 and interface, section 4.5);
+* ``STATUS`` bit 7 (``revision``) reads 1, and 0 at every earlier level.
+
+The change is wired from revision B's spare cells on its final layout, so
+every cell, fill included, keeps its place and master and only routing
+and via masks change (section 15.6). It is signed off at the 850 MHz
+limits, unchanged. Its goals, written before its first sign-off run, are
+no cell added, removed, resized or moved, at most 27 nets routed again
+(section 15.4), a worst setup slack of at least +23.5 ps and a workload
+power of at most 43.274 mW, as for revision B.
+
+15.2 Logic
+----------
+
+A two-bit settling register behind the flags' own clock gate marks the
+first two active edges after an apply or a reset. Its first bit takes the
+apply-or-reset term (``load``) on every edge that the gate opens, and its
+second bit takes ``load`` or the first bit. While the second bit is set,
+each flag keeps its value, and an apply or a reset still clears it. The
+gate opens on active edges, on the apply and in reset, so a held edge
+moves neither the flags nor the register, and an apply or a reset inside
+the window starts it again.
+
+The gates of the change are given in the following table, in terms of
+the signals that they join. A spare flip-flop has only an inverted
+output, so each bit of the register stores the inverse of its input, and
+the gates are arranged so that the second bit's output is the settling
+term itself.
+
+================= ======= ========================================= =============================
+Gate              Kind    Inputs                                    Output
+================= ======= ========================================= =============================
+``settle_first``  dff     gated flag clock, ``b1_load_inverted``    ``b1_settle_first`` (QN)
+``settle_second`` dff     gated flag clock,                         ``b1_settling`` (QN)
+                          ``b1_settle_second_inverted``
+``load_invert``   inv     ``load``                                  ``b1_load_inverted``
+``settle_nor``    nor2    ``load``, ``b1_settle_first``             ``b1_settle_second_inverted``
+``flagK_invert``  inv     flag K's next state in revision B         ``b1_flagK_next_inverted``
+``flagK_hold``    aoi21   A1 ``b1_settling``, A2 flag K's QN,       ``b1_flagK_next``, flag K's D
+                          B ``b1_flagK_next_inverted``
+``status_nor``    nor2    ``ahb_hrdata[7]``'s next state in          ``b1_read_data7_inverted``
+                          revision B, the register read of STATUS
+``status_invert`` inv     ``b1_read_data7_inverted``                ``b1_read_data7_next``,
+                                                                    ``ahb_hrdata[7]``'s D
+================= ======= ========================================= =============================
+
+Each flag's next state is thus its revision B next state ANDed with the
+inverse of (settling AND flag clear), and bit 7 of the read data is its
+revision B next state ORed with the register read of ``STATUS``, which
+is 0 in revision B whenever that read is taken. The stage
+(``flow/b1.tcl``) finds each joined signal by query: the flags and the
+read data register by their RTL names, ``load`` as the input of the flags'
+gate enable that also enables the coefficient registers' clock gate, and
+the register read of ``STATUS`` as the AND of the register read with the
+decode of ``ahb_haddr[3:2]`` equal to 1, built from the ports' input
+buffers. The sign-off command's equivalence check proves the wired
+netlist against the synthesized B1 sources.
+
+15.3 Spares
+-----------
+
+Each gate takes the free spare of its kind whose largest distance to the
+cells that it joins (including the spares already taken) is smallest, in
+the order of the table of section 15.2, so the register stands near the
+flags' clock gate and each flag's gates near the flag. The spares taken
+are given in the following table (working build, ``build/b/b1/flow/b1.log``).
+
+================= ====================== ==========
+Gate              Spare                  Reach (um)
+================= ====================== ==========
+``settle_first``  ``spare_g37_dff_0``    12.15
+``settle_second`` ``spare_g29_dff_0``    23.17
+``load_invert``   ``spare_g37_inv_0``    13.53
+``settle_nor``    ``spare_g37_nor2_0``   19.41
+``flag0_invert``  ``spare_g29_inv_0``    3.08
+``flag0_hold``    ``spare_g29_aoi21_0``  17.31
+``flag1_invert``  ``spare_g37_inv_1``    6.83
+``flag1_hold``    ``spare_g37_aoi21_0``  19.95
+``status_nor``    ``spare_g43_nor2_0``   3.24
+``status_invert`` ``spare_g43_inv_0``    3.38
+================= ====================== ==========
+
+Three groups give the ten cells: ``spare_g37`` (five cells) and
+``spare_g29`` (three) lie 8 to 20 um from the flags, and ``spare_g43``
+(two) 6 um from ``ahb_hrdata[7]``. No kind ran short within reach, so the
+spare plan of section 14 stands for the next full-layer revision, apart
+from the rule of section 15.5 for the spare flip-flops' clock.
+
+15.4 Nets, lengths and timing
+-----------------------------
+
+The change routes 27 nets again: the 10 new nets, 5 signal nets that gain
+or lose a pin (``load``, both flags' old next-state nets, the old next
+state of ``ahb_hrdata[7]`` and the register read of ``STATUS``), both
+flags' ``QN`` nets, which gain an AOI input, the flags' gated clock, 5 tie
+nets that lose inputs, and 4 clock leaves: the two that the settling
+flip-flops leave and the two of section 15.5. Every new net must stay
+within 25 um of wire, and every path through a new gate must keep 100 ps
+of setup slack at SS and 20 ps of hold slack at FF, so that the slower
+RVT spares and the longer wires cannot bind. The routed lengths and the
+stage's slacks on the extraction of its own layout are given in the
+following table (working build).
+
+================================ ========== ============== =============
+Net or path                      Wire (um)  Setup, SS (ps) Hold, FF (ps)
+================================ ========== ============== =============
+``b1_load_inverted``             3.29       336.59         78.26
+``b1_settle_first``              3.19       955.18         44.70
+``b1_settle_second_inverted``    19.32      282.47         44.70
+``b1_settling``                  21.57      926.39         52.08
+``b1_flag0_next_inverted``       1.94       232.28         62.64
+``b1_flag0_next``                17.66      232.28         57.60
+``b1_flag1_next_inverted``       1.84       208.76         73.17
+``b1_flag1_next``                8.03       208.76         43.82
+``b1_read_data7_inverted``       1.40       618.20         43.87
+``b1_read_data7_next``           3.13       618.20         43.87
+``load`` (122.42 um before)      130.82     \-             \-
+gated flag clock (6.98 um)       34.42      \-             \-
+================================ ========== ============== =============
+
+Before the change the flags' next states had 257.1 and 260.8 ps of setup
+slack and ``ahb_hrdata[7]``'s 662.6 ps, so the two gates in each path
+took 25 to 52 ps. The worst setup slack of the level on the stage's
+timer moved from +25.53 to +25.00 ps, and the worst hold slack at FF
+stayed at +12.09 ps.
+
+15.5 Settling register
+----------------------
+
+The two spare flip-flops of the settling register move their clock pins
+by metal to the flags' gated clock (the output of
+``u_datapath.u_saturation.u_gate.u_icg``, whose enable is the equalizer
+output registers' gate enable ORed with the apply), so that they and the
+flags are clocked together; the gated clock net grows from 7 to 34 um and
+from 2 to 4 sinks. The register has no reset pin: the channel reset is in
+``load``, and the gate is open in reset, so the first reset edge writes
+both bits to 1. In four-state simulation both outputs are X from power-up
+until that edge and known after it. The flip-flops stay on no scan chain,
+with ``SE`` and ``SI`` on their group's tie net, and shift nothing. About
+26 stuck-at faults at the pins of the register, the inverter and NOR
+that feed it, and the AOI inputs that it drives are thereby not
+controlled or observed through a chain (an estimate counted at cell pins);
+the flags stay on their chains.
+
+The change also corrects design review row S11: ``spare_g37_dff_0``,
+whose leaf fed clock gates, becomes ``settle_first``, and
+``spare_g40_dff_0`` moves by metal from ``clknet_leaf_1_clk_ch`` to the
+clock net of its nearest register (``clknet_leaf_2__05992_``, of
+``u_datapath.u_timing_loop0.y_delay[75]``, 2.32 um away). The stage finds
+such spares by query: a free spare flip-flop whose clock net feeds a
+clock gate. The next full-layer revision's spare stage should hang each
+spare flip-flop on the clock net of its nearest flip-flop only, never on
+a net that feeds clock gates.
+
+15.6 Masks
+----------
+
+A metal-only change may alter M1 and the layers above it. The cell pins
+lie on M1, and a via onto a pin brings its M1 enclosure, so M1 is the
+lowest layer that changes. V0 and every base layer (wells, active, fins,
+gates, gate cuts, local interconnect, implants and threshold layers) must
+equal revision B's. ``scripts/mask_diff.py`` compares the two GDS files
+layer by layer and fails if a layer below M1 differs (``make
+masks-check``); the integration notes, section 15, list the masks that
+change.

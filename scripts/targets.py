@@ -67,6 +67,15 @@ GRADES["b"] = dict(
     placed="build/b/eco2/final/tdmr.def",
     utilization_target=True,
 )
+# Revision B1 is revision B's layout with spares wired by metal, and the B1
+# sources' function.
+GRADES["b1"] = dict(
+    GRADES["b"],
+    build="build/b/b1",
+    placed="build/b/b1/final/tdmr.def",
+    design="design_b1.json",
+    plusargs=["+cases=build/b1/src/tests/cases"],
+)
 GRADE = GRADES[""]
 BUILD = os.path.join(ROOT, GRADE["build"])
 
@@ -553,7 +562,7 @@ def arguments_of():
     parser.add_argument("--saif-active", help="net activity of the active window, instead of a run")
     parser.add_argument("--saif-held", help="net activity of the held window, instead of a run")
     parser.add_argument("--only", help="comma-separated measures: " + ", ".join(MEASURES))
-    parser.add_argument("--grade", default="", choices=sorted(GRADES), help="speed grade: empty or 1ghz, an ECO level: eco1, 1ghz_eco1, eco2, 1ghz_eco2, or revision b")
+    parser.add_argument("--grade", default="", choices=sorted(GRADES), help="speed grade: empty or 1ghz, an ECO level: eco1, 1ghz_eco1, eco2, 1ghz_eco2, or revision b or b1")
     parser.add_argument("--work", help="work folder (default: the grade's build folder, targets)")
     parser.add_argument("--report")
     return parser.parse_args()
