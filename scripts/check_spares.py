@@ -488,8 +488,9 @@ def unit_order(name):
     return names.index(name) if name in names else len(names)
 
 
-def check(def_path, plan, macros=None):
-    """Results of every check of a DEF file against the plan."""
+def check(def_path, plan, macros=None, wired_expected=0):
+    """Results of every check of a DEF file against the plan, with
+    wired_expected spares whose outputs a metal-only change has loaded."""
     results = Results()
     layout = read_layout(def_path, macros)
     results.say(f"def {relative(def_path)}: {len(layout.placed)} cells, {layout.left_out} fill and tap cells, "
@@ -527,6 +528,29 @@ def check(def_path, plan, macros=None):
 
     # Inputs on their group's tie net, the flip-flops' clock on the tree
     spares = {name: expected[name] for name in found if name in expected}
+
+    # A spare is wired once a change loads its output; its inputs may then
+    # sit on signals, and any left on the tie net stay there.
+    wired = set()
+    for name in spares:
+        if spares[name][1] == TIE:
+            continue
+        for pin in layout.macros[found[name]].outputs():
+            index = layout.net_of.get((name, pin))
+            if index is None:
+                continue
+            net = layout.nets[index]
+            if net.ports or any((inst, other) != (name, pin) for inst, other in net.pins):
+                wired.add(name)
+    by_group = {}
+    for name in sorted(wired):
+        group, kind, _ = spares[name]
+        by_group.setdefault(group, []).append(kind)
+    results.check("wired", len(wired) == wired_expected,
+                  f"{len(wired)} of {wired_expected} expected spares wired by a change"
+                  + (": " + ", ".join(f"g{group:02d} {' '.join(kinds)}" for group, kinds in sorted(by_group.items()))
+                     if wired else ""),
+                  sorted(wired))
     tie_of = {name: tie for name, _, _, tie in plan.kinds}
     tie_pin = {}
     for name, (group, kind, master) in spares.items():
@@ -543,6 +567,7 @@ def check(def_path, plan, macros=None):
         planned_inputs += plan.groups * count * (len(macro.inputs()) - len(clocks))
         planned_outputs += plan.groups * count * len(macro.outputs())
     tied = 0
+    on_signals = 0
     clocked = 0
     bad_clocks = []
     floating = []
@@ -570,12 +595,15 @@ def check(def_path, plan, macros=None):
             drivers = [pin_name for pin_name in net.pins if layout.is_output(*pin_name)]
             if drivers == [(tie, tie_pin.get(tie))] and not net.ports:
                 tied += 1
+            elif name in wired and (drivers or net.ports):
+                on_signals += 1
             else:
                 shown = " ".join(f"{inst}/{driven}" for inst, driven in drivers) or "nothing"
                 wrong_net.append(f"{name} {pin} on {net.name}, driven by {shown}"
                                  + (f" and ports {' '.join(net.ports)}" if net.ports else "") + f", not by {tie}")
-    results.check("inputs", tied == planned_inputs and not floating and not wrong_net,
-                  f"{tied} of {planned_inputs} planned inputs on their group's planned tie net", floating + wrong_net)
+    results.check("inputs", tied + on_signals == planned_inputs and not floating and not wrong_net,
+                  f"{tied} of {planned_inputs} planned inputs on their group's planned tie net"
+                  + (f", {on_signals} of wired spares on signals" if wired else ""), floating + wrong_net)
     results.check("clock", clocked == planned_clocks and not bad_clocks,
                   f"{clocked} of {planned_clocks} planned flip-flop clock pins on clock nets", bad_clocks)
 
@@ -592,11 +620,13 @@ def check(def_path, plan, macros=None):
                 continue
             net = layout.nets[index]
             others = [f"{inst}/{other}" for inst, other in net.pins if (inst, other) != (name, pin)]
-            if others or net.ports:
+            if (others or net.ports) and name not in wired:
                 loaded += 1
                 loaded_pins.append(f"{name} {pin} on {net.name} with {' '.join(others + net.ports)}")
+    wired_outputs = sum(len(layout.macros[found[name]].outputs()) for name in wired)
     results.check("outputs", loaded == 0 and outputs == planned_outputs,
-                  f"{outputs - loaded} of {planned_outputs} planned outputs unloaded", loaded_pins)
+                  f"{outputs - loaded - wired_outputs} of {planned_outputs} planned outputs unloaded"
+                  + (f", {wired_outputs} of wired spares loaded" if wired else ""), loaded_pins)
 
     # Tie nets
     fanouts = []
@@ -725,11 +755,11 @@ def write_table(path, plan, results):
                             + [f"{max(values):.2f}" if values else "-" for values in largest]) + "\n")
 
 
-def run(def_path, plan_path):
+def run(def_path, plan_path, wired=0):
     """Lines of the check and its verdict; a check that cannot run fails."""
     try:
         plan = Plan(plan_path)
-        results = check(def_path, plan)
+        results = check(def_path, plan, wired_expected=wired)
     except (Failure, OSError, ValueError, IndexError, KeyError) as error:
         return [f"SPARES FAIL cannot check: {error}"], False, None, None
     if results.failed:
@@ -784,9 +814,9 @@ def damaged_copy(source, target, component=None, pins=()):
     return changed
 
 
-def self_test(def_path, plan_path, work):
+def self_test(def_path, plan_path, work, wired=0):
     os.makedirs(work, exist_ok=True)
-    lines, passed, results, plan = run(def_path, plan_path)
+    lines, passed, results, plan = run(def_path, plan_path, wired)
     print(f"SPARES SELF-TEST undamaged {relative(def_path)}: {lines[-1]}")
     if not passed:
         for line in lines:
@@ -813,7 +843,7 @@ def self_test(def_path, plan_path, work):
         if changed == 0:
             print(f"SPARES SELF-TEST {label}: could not damage the copy ({what})")
             continue
-        lines, passed, _, _ = run(target, plan_path)
+        lines, passed, _, _ = run(target, plan_path, wired)
         print(f"SPARES SELF-TEST {label} ({what}, {changed} lines changed): {lines[-1]}")
         for line in lines[:-1]:
             if line.endswith(" FAIL") or line.startswith("SPARES   ") or "cannot check" in line:
@@ -837,12 +867,14 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--table")
     parser.add_argument("--self-test", metavar="WORK")
+    parser.add_argument("--wired", type=int, default=0, metavar="COUNT",
+                        help="spares whose outputs a metal-only change has loaded (default 0)")
     arguments = parser.parse_args()
 
     if arguments.self_test:
-        return 0 if self_test(arguments.def_path, arguments.plan, arguments.self_test) else 1
+        return 0 if self_test(arguments.def_path, arguments.plan, arguments.self_test, arguments.wired) else 1
 
-    lines, passed, results, plan = run(arguments.def_path, arguments.plan)
+    lines, passed, results, plan = run(arguments.def_path, arguments.plan, arguments.wired)
     print("\n".join(lines))
     if arguments.report:
         with open(arguments.report, "w") as out:
