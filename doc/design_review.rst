@@ -316,6 +316,58 @@ S11  gap      A spare flip-flop on a leaf that feeds the     Each joins the leaf
               clock gates has its clock up to 123 ps before  of 48 have their neighbours' latency and clock working build; the models'
               its neighbours' at SS, so a register stage     gate; for two the nearest sink is a clock      minimum clock tree path
               made from it loses that much hold margin (seen gate's pin, and their clock comes 80 and 108   (integration notes, section
-              on the third build of the level).              ps early.                                      14); not corrected in this
-                                                                                                            release
+              on the third build of the level).              ps early.                                      14); corrected by metal at
+                                                                                                            revision B1 (section 6)
 ==== ======== ============================================== ============================================== ==============================
+
+6 Release 1.5: revision B1
+==========================
+
+The hazards of a functional change wired from spare cells by metal alone
+were listed before the level's first sign-off run. Each is given in the
+following table with what the stage does about it and the test or run
+that covers it.
+
+==== ======== ============================================== ============================================== ==============================
+Id   Severity Hazard                                         Handling                                       Covered by
+==== ======== ============================================== ============================================== ==============================
+W1   error    A spare used on a path with little slack:      The plan keeps 100 ps of setup at SS and 20    Sign-off ``slack`` and the
+              RVT spares and long new wires are slower than  ps of hold at FF on every path through a new   ``setup_slack_ns`` goal; the
+              the logic around them.                         gate, and 25 um at most on every new net       stage's path slacks
+                                                             (specification, section 15.4). The change's    (specification, section 15.4);
+                                                             paths keep 208 ps or more.                     a spare on a tight path stays
+                                                                                                            untried (S9)
+W2   error    A used spare flip-flop on the wrong clock: on  Both settling flip-flops move their clock pin   Sign-off ``frozen`` (clock
+              its leaf it would count held edges and skew    by metal to the flags' gated clock, the        tree kept but for the three
+              against the flags.                             output of the flags' own clock gate.           flip-flops named), ``slack``,
+                                                                                                            ``clocks``; the B1 bench's
+                                                                                                            hold cases
+W3   error    A spare flip-flop has no reset pin, so the     The channel reset is in ``load`` and opens the The bench's ``channel_reset``
+              settling register could power up masking or    gate, so the first reset edge sets both bits.  and B1 runs; ``make xcheck``
+              unmasking the flags.                                                                          on the netlist (four states)
+W4   gap      The settling register is on no scan chain.     ``SE`` and ``SI`` stay on the tie net; the     ``make scan-shift`` (16
+                                                             chains keep their lengths. About 26 stuck-at   chains); the coverage loss is
+                                                             faults at its pins and gates are not reached   an estimate and is not tested
+                                                             through a chain (estimate).
+W5   error    A tie net left with fewer inputs, or a wired   Tie nets keep their cell and ``dont_touch``,   ``make spares-check-b1``
+              input left on a tie net.                       with 5 to 10 inputs; the check takes a spare   (``--wired 10``, seen to fail
+                                                             as wired when its output is loaded.            with no count given)
+W6   error    The router rewires nets that the change does   Only the 27 touched nets lose their wires; the Sign-off ``nets_rerouted``
+              not name, or moves a cell or fill cell.        stage compares every wire, place and pin with  goal (27) and ``frozen``
+                                                             the start and stops on any other change.       (``base_layers``,
+                                                                                                            ``placement``); ``make
+                                                                                                            masks-check``
+W7   error    Equivalence with spares in it: the settling    The wired netlist is proved against the        Sign-off ``equiv`` and
+              register's cells bear spare names, unused      synthesized B1 sources; unused spares keep     ``rtl``
+              spares drive nothing, and a net found by query their outputs open.
+              could be the wrong one.
+W8   error    A change below M1 is no metal-only change.     Cells, fill and every base layer stay; the     ``make masks-check`` (seen to
+                                                             check fails if a layer below M1 differs.       fail on a copy with one cell
+                                                                                                            moved by one site)
+==== ======== ============================================== ============================================== ==============================
+
+Row S11 of section 5 is corrected at revision B1: ``spare_g37_dff_0``
+becomes a settling flip-flop on the flags' gated clock, and
+``spare_g40_dff_0`` moves by metal to the clock net of its nearest
+register (specification, section 15.5). Revision B's own layout keeps the
+two as they are, since its views must stay as released.
