@@ -574,3 +574,56 @@ of ``M1`` (the enclosures of new ``VIA12`` cuts), ``V1``, ``M2``, ``V2``
 and ``M3`` only (``scripts/gds_layers_diff.py``). Such a
 fix is delivered as a new GDS, netlist, SPEF and timing views, with the
 LEF unchanged, and its record gives the masks that changed.
+
+15 Release 1.5: revision B1
+===========================
+
+Revision B1, ``tdmr_b1``, is revision B with a functional change made in
+metal alone from its spare cells (specification, section 15). It keeps
+the ports, pins, supply pins, outline and LEF of revision B, byte for
+byte, and every cell and fill cell in its place. Its views are written to
+``build/b/b1/handoff/`` with the names of section 2, from the constraints
+of the ECO levels.
+
+Software sees two changes. ``STATUS`` bit 7 (``revision``) reads 1, and
+a saturation on the first two active edges after a zone apply or a
+channel reset sets no flag (interface, section 4.5). Firmware that reads
+bit 7 as 0 is on an earlier level, where a flag read soon after an apply
+may still come from the old set.
+
+For the chip, revision B1 is revision B with new masks for the layers
+that the change crosses. ``make masks-check`` compared its GDS with
+revision B's and found differences on ``M1`` to ``M7`` and ``V1`` to
+``V6`` only (193 via placements of revision B and 286 of revision B1
+differ, with the top cell's own wires; working build). ``M1`` changes by
+the enclosures of new vias onto cell pins. ``V0``, every base layer,
+``M8``, ``M9`` and the supply straps stay, so the base wafers of revision
+B serve. The upper masks change because the change routes two clock
+leaves and the apply-or-reset net (131 um) again, which take the upper
+layers.
+
+The arcs of the timing models that move against revision B's (``python3
+scripts/liberty_diff.py``, largest fall and rise in ps over the arcs of
+each row) are given in the following table; every other arc moves by
+less than 1.3 ps.
+
+========================================================= =============== ===============
+Arcs                                                      SS, fall / rise FF, fall / rise
+========================================================= =============== ===============
+setup of ``ahb_htrans``, ``ahb_hsel``, ``ahb_hready``     +0.0 / +39.0    +0.0 / +15.3
+minimum period, ``clk_fab``                               +0.0 / +41.7    +0.0 / +18.2
+clock tree path, ``clk_ch``, minimum                      +0.0 / +73.9    +0.0 / +43.6
+clock tree path, ``clk_ch``, maximum                      +0.0 / +6.6     -0.1 / +0.0
+minimum pulse width, ``clk_ch``                           -0.2 / +4.4     +0.0 / +0.0
+========================================================= =============== ===============
+
+The AHB setup arcs grow by the two gates that OR the ``STATUS`` read into
+bit 7 of the read data, and stay inside the 1.1 ns budget of section 6.
+The minimum clock tree path of ``clk_ch`` rises from 79.8 to 150.8 ps at
+SS (first point of the table), since no spare flip-flop is left on a net
+that feeds clock gates: revision B's fell by 78.9 ps against
+``tdmr_eco2``'s, and revision B1's lies 5.1 ps below ``tdmr_eco2``'s at SS
+and 1.2 ps above it at FF. The chip's clock tree, if balanced to these
+arcs, should be balanced to revision B1's. The port arcs carry the clock
+latency of their own registers and move by less than 1.3 ps, apart from
+the AHB setup arcs above.
