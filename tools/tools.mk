@@ -62,3 +62,8 @@ SWEEP_BUILD_THREADS := 4
 SWEEP_BUILD         = poppy verilate --binary --timing -Wno-fatal -j $(SWEEP_BUILD_THREADS) \
                       --top-module tdmr_tb -Mdir $(1)
 SWEEP_BINARY        = $(1)/Vtdmr_tb
+
+# Revision B1's new runs on the function of every level, in four states,
+# each function built once into the cache folder that the script gives.
+LEVEL_SIM_THREADS := 4
+LEVEL_SIM         = poppy sim --threads 1 --build-threads $(LEVEL_SIM_THREADS) --cache {cache} -f {files} --top {top}
