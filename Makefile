@@ -428,6 +428,7 @@ ci-sources: | build
 	  $(CI_STEP) b1-src $(MAKE) b1-src REVISION=b || status=1; \
 	  $(CI_STEP) bench-b1 signoff run signoff/tdmr_b1.toml --only lock,design,bench \
 	    --out build/b/b1/signoff/ci -j $(SIGNOFF_CORES) || status=1; \
+	  $(CI_STEP) levels-b1 $(MAKE) levels-b1 || status=1; \
 	  $(CI_STEP) mutants-b1 signoff run signoff/tdmr_b1_mutants.toml --only mutants \
 	    --out build/b/b1/signoff/mutants -j $(SIGNOFF_CORES) || status=1; \
 	  $(CI_STEP) early-b1 $(MAKE) early-b1 REVISION=b || status=1; \
@@ -702,10 +703,19 @@ signoff-b1: | build
 	$(MAKE) check-views-b1 || status=1; \
 	$(MAKE) spares-check-b1 || status=1; \
 	$(MAKE) masks-check || status=1; \
+	$(MAKE) levels-b1 || status=1; \
 	exit $$status
 
 check-views-b1: | build
 	$(MAKE) check-views $(B1_VIEWS)
+
+# The B1 bench's new runs on the function of every level: the revision bit
+# reads 0 before revision B1, and the flag cases fail on release 1.2's
+# function. LEVELS_ARGS=--swap inverts every expectation, to see it fail.
+.PHONY: levels-b1
+levels-b1: | build
+	$(MAKE) eco1-src b1-src REVISION=b
+	python3 scripts/level_runs.py --simulator '$(LEVEL_SIM)' --work $(B1_LEVEL)/levels $(LEVELS_ARGS)
 
 check-views-damage-b1: | build
 	$(MAKE) check-views-damage $(B1_VIEWS)
