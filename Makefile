@@ -878,6 +878,11 @@ eco1-drc-draws: | build
 drc-draws: | build
 	$(call drc_draws,$(NAME),$(BUILD)/drc)
 
+# And on revision B1's layout
+.PHONY: drc-draws-b1
+drc-draws-b1: | build
+	$(call drc_draws,tdmr_b1,$(B1_LEVEL)/drc)
+
 
 # ============================================================================
 # Hold repair and worst paths
