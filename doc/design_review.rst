@@ -337,7 +337,7 @@ W1   error    A spare used on a path with little slack:      The plan keeps 100 
                                                              (specification, section 15.4). The change's    (specification, section 15.4);
                                                              paths keep 208 ps or more.                     a spare on a tight path stays
                                                                                                             untried (S9)
-W2   error    A used spare flip-flop on the wrong clock: on  Both settling flip-flops move their clock pin   Sign-off ``frozen`` (clock
+W2   error    A used spare flip-flop on the wrong clock: on  Both settling flip-flops move their clock pin  Sign-off ``frozen`` (clock
               its leaf it would count held edges and skew    by metal to the flags' gated clock, the        tree kept but for the three
               against the flags.                             output of the flags' own clock gate.           flip-flops named), ``slack``,
                                                                                                             ``clocks``; the B1 bench's
@@ -364,6 +364,15 @@ W7   error    Equivalence with spares in it: the settling    The wired netlist i
 W8   error    A change below M1 is no metal-only change.     Cells, fill and every base layer stay; the     ``make masks-check`` (seen to
                                                              check fails if a layer below M1 differs.       fail on a copy with one cell
                                                                                                             moved by one site)
+W9   gap      A channel reset must restart the window, but   The rule stands in the RTL and the model.      Model self-check only; the
+              nothing saturates on the two edges after a                                                    bench's ``window_reset``
+              reset (the equalizer registers are reset), so                                                 checks the flags around the
+              no run at the ports can tell; a mutant that                                                   reset, not the restart
+              starts the window on an apply only passes.
+W10  gap      Mutants drawn over the whole AHB slave, which  The CI draw keeps the slave, whose one changed Level sign-off ``mutants``
+              the patch changes in one line, left 5 of 30    line is the constant of bit 7, checked by      (over all modules); run
+              and 2 of 20 alive in its unchanged write and   every judged read of ``window_reset``.         b1-01; the survivors have no
+              read sequencing.                                                                              test yet
 ==== ======== ============================================== ============================================== ==============================
 
 Row S11 of section 5 is corrected at revision B1: ``spare_g37_dff_0``

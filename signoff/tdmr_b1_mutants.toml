@@ -106,7 +106,7 @@ reason = "unchanged by the B1 patch; its mutants are drawn in the level's own ru
 # 7, which every judged read of the window_reset run checks. A draw over
 # the slave's unchanged logic left five survivors of 30 and two of 20 in
 # its write and read sequencing, which the level's own draws have not met
-# (design review, row W9).
+# (design review, row W10).
 [[mutants.keep]]
 module = "fab_ahb"
 reason = "one changed line, the constant of STATUS bit 7, checked by every judged read of the window_reset run; its other logic is drawn in the level's own run"
