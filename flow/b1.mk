@@ -28,7 +28,7 @@ $(B1_STAMPS)/%.sha: private STAMPS := $(B1_STAMPS)
 
 .PHONY: b1 b1-src b1-synth b1-stage b1-gds b1-views early-b1
 
-b1: b1-views
+b1: b1-src b1-synth b1-views
 
 # ----------------------------------------------------------------------------
 # Sources and synthesis
