@@ -17,7 +17,7 @@ the following table.
 ======= ===================== ================== ================================ =============
 Release Built from            Record commit      Levels added                     Run
 ======= ===================== ================== ================================ =============
-1.4     ``90a50d6``           tag release-1.4    ``tdmr_b``                       release-1.4
+1.4     ``90a50d6``           ``23c44b9``        ``tdmr_b``                       release-1.4
 1.3     ``309d75d``           ``4d324d9``        ``tdmr_eco2``,                   release-1.3
                                                  ``tdmr_1ghz_eco2``
 1.2.1   ``ab7b9c8``           ``1620647``        none                             release-1.2.1
@@ -27,7 +27,61 @@ Release Built from            Record commit      Levels added                   
 1.0     ``e5c7092``           ``d939ce9``        ``tdmr``                         release-1.0
 ======= ===================== ================== ================================ =============
 
-1 Release 1.4
+1 Release 1.5, not yet released
+===============================
+
+Run release-1.5 built the eight levels from commit ``9c79dfd`` into an
+empty build folder (``runs/release-1.5.rst``). The seven earlier levels
+passed sign-off and their release bars, and their views equal those of
+release 1.4 byte for byte. Revision B1's sign-off step failed, since
+``make b1`` did not build the B1 sources and their synthesis; commit
+``019d8c9`` mends that, and the level's two steps passed when run again in
+the same build. The release is made once one clean run of all eight
+levels passes from one commit.
+
+Release 1.5 adds revision B1, ``tdmr_b1``: a functional change of
+revision B made in metal alone from ten of its spare cells, with every
+cell and fill cell in its place (specification, section 15). A saturation
+on the first two active edges after a zone apply or a channel reset sets
+no flag, and ``STATUS`` bit 7 reads 1 (interface, section 4.5). The change
+rewires the spares of groups ``spare_g29``, ``spare_g37`` and
+``spare_g43`` and routes 27 nets again, the count that its plan gave; the
+masks ``M1`` to ``M7`` and ``V1`` to ``V6`` change and every layer below
+``M1`` stays (``make masks-check``). The spare flip-flop ``spare_g40``
+moves by metal off a net that feeds clock gates, so the models' minimum
+clock tree path of ``clk_ch`` comes back to within 5.1 ps of
+``tdmr_eco2``'s (integration notes, section 15). The patch
+``eco/b1.patch`` carries the RTL, model, bench and case changes; its runs
+fail on release 1.2's function and pass at B1, and bit 7 reads 0 on the
+functions of every earlier level (``make levels-b1``).
+
+The recovery's wire check at revision B now compares its extraction with
+the start extracted in its own session, and passes (run extract-01); the
+views of revision B are unchanged. CI applies the B1 patch and runs its
+bench, its runs on every level's function, the mutants of the settling
+window and its early run on the synthesized B1 sources. The views of the
+seven earlier levels equal those of release 1.4 byte for byte.
+
+The figures of ``tdmr_b1`` and ``tdmr_b`` are given in the following
+table, from runs release-1.5 (the rerun of revision B1's steps) and
+release-1.4. The goals of ``tdmr_b1``
+are given in parentheses.
+
+==================================== ====================== ======================
+Figure                               ``tdmr_b1``            ``tdmr_b``
+==================================== ====================== ======================
+setup slack, SS                      +32.34 ps (+23.5)      +32.34 ps (+23.5)
+hold slack, FF                       +11.65 ps              +11.65 ps
+power, workload at TT                43.012 mW (43.274)     43.011 mW (43.274)
+cells added, removed, resized, moved 0, 0, 0, 0 (0 each)    \-
+nets routed again                    27 (27)                \-
+held-power ratio, TT / SS            5.08 / 6.73%           5.10 / 6.75%
+spare cells wired                    10 in 3 groups         \-
+minimum clock tree path, ``clk_ch``  150.8 ps               79.8 ps
+at SS, first point
+==================================== ====================== ======================
+
+2 Release 1.4
 =============
 
 Release 1.4 was built from commit ``90a50d6`` and checked by run
@@ -78,7 +132,7 @@ largest register-to-spare distance   18.74 um (20)          \-
 
    ``tdmr_b``, the spare cells by kind.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 was built from commit ``309d75d`` and checked by run
@@ -131,7 +185,7 @@ power, workload at TT               43.27 mW      42.81 mW             51.37 mW 
 
    ``tdmr_1ghz_eco2``, cells by threshold voltage.
 
-3 Release 1.2.1
+4 Release 1.2.1
 ===============
 
 Release 1.2.1 was built from commit ``ab7b9c8`` and checked by run
@@ -180,7 +234,7 @@ IR drop, VDD / VSS              2.31 / 2.44%  2.31 / 2.44%             2.73 / 2.
 power, workload at TT           43.26 mW      43.27 mW                 51.36 mW      51.37 mW
 =============================== ============= ======================== ============= ========================
 
-4 Release 1.2
+5 Release 1.2
 =============
 
 Release 1.2 was built from commit ``6249152`` and checked by run
@@ -239,7 +293,7 @@ The pictures below show the ECO layouts as rebuilt by run release-1.2.1.
 
    ``tdmr_1ghz_eco1``, the cells that the ECO added in red.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 was built from commit ``9fbcd13`` and checked by run
@@ -288,7 +342,7 @@ estimates, and the worst drop of each rail lies at a memory supply pin.
 
    ``tdmr_1ghz``, cells by unit.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 was built from commit ``e5c7092`` and checked by run

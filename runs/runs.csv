@@ -82,3 +82,7 @@ release-1.3,2026-12-24,309d75d,signoff,0.0202,0.0,0.0116,0,0,6225.9,39744,recove
 trial-01,2026-12-24,90a50d6,trial,0.0323,0.0,0.0116,0,0,6176.1,38510,metal-only trial on tdmr_b: spare_g15 inverter pair into net _42668_; 4 nets rerouted; frozen with base_layers passed; 13 checks passed (PARTIAL with --only)
 ci-02,2026-12-24,f6afc13,ci,,,,,,,,CI with revision B through the clock tree and its early run: passed in 15 min 23 s beside the release run
 release-1.4,2026-12-24,90a50d6,signoff,0.0323,0.0,0.0116,0,0,6176.1,38510,revision B tdmr_b from a clean checkout: SIGNOFF PASS (28 checks with goals; 29 release bars); 528 spare cells in 48 groups; leakage without spares 102.3% of tdmr_eco2; power 43.011 mW; own checks pass
+extract-01,2026-12-24,bdc32e4,eco2,,,,,,,,revision B's recovery wire check: start extracted in the recovery's session; SPEF PASS 48001 nets (861 nets differed against the flow's own SPEF); fails on one M4 wire 0.576 um longer
+b1-01,2026-12-24,f0f53f1,b1,0.0323,0.0,0.0116,0,0,6176.1,38784,revision B1 wired from 10 spares in 3 groups; 27 nets rerouted (plan 27); no cell added or moved; second run 29 checks passed, record row missing; masks M1 to M7
+ci-03,2026-12-25,9c79dfd,ci,,,,,,,,CI with revision B1's bench, level runs, mutants and early run: passed in 49 min 21 s at nice 19 beside the release run
+release-1.5,2026-12-25,9c79dfd,signoff,0.0323,0.0,0.0116,0,0,6176.1,38784,clean run of eight levels: seven SIGNOFF PASS with release bars and views equal to release-1.4; tdmr_b1's step failed (make b1 lacked the B1 sources); its steps from 019d8c9 in the same build: SIGNOFF PASS; 3 h 24 min 28 s

@@ -104,6 +104,27 @@ tdmr_b,setup_slack_ns,0.032344
 tdmr_b,synth_cells,38510
 tdmr_b,timed_endpoints,23682
 tdmr_b,wire_length_um,236734
+tdmr_b1,bench_active_from_ns,1549.48
+tdmr_b1,bench_active_to_ns,2960.68
+tdmr_b1,bench_cycles,7313
+tdmr_b1,bench_decision_latency_edges,329
+tdmr_b1,bench_held_from_ns,3060.64
+tdmr_b1,bench_held_to_ns,4471.84
+tdmr_b1,bench_loop_latency_cycles,17
+tdmr_b1,bench_throughput_gbps,1.7007
+tdmr_b1,cell_area_um2,6176.06
+tdmr_b1,core_area_um2,14025.5
+tdmr_b1,die_area_um2,14284.1
+tdmr_b1,excepted_endpoints,6404
+tdmr_b1,exceptions,9
+tdmr_b1,hold_slack_ns,0.011646
+tdmr_b1,max_delays_ns,3.528
+tdmr_b1,period_ns,1.176
+tdmr_b1,power_mw,43.0117
+tdmr_b1,setup_slack_ns,0.032344
+tdmr_b1,synth_cells,38784
+tdmr_b1,timed_endpoints,23686
+tdmr_b1,wire_length_um,236878
 tdmr_eco1,bench_active_from_ns,1549.48
 tdmr_eco1,bench_active_to_ns,2960.68
 tdmr_eco1,bench_cycles,7313

@@ -17,19 +17,26 @@ function, outline and pins is built from the same RTL. Revision B,
 `tdmr_b`, is the 850 MHz block laid out anew with the release 1.2
 function, 48 groups of spare cells in its base layers for metal-only
 fixes, and the leakage recovery in its flow; the picture shows its
-spares by kind.
+spares by kind. Revision B1, `tdmr_b1`, is a metal-only change of
+revision B made from ten of those spares: the saturation flags skip the
+two edges after a zone apply, and `STATUS` bit 7 reads 1.
 
 **Status: seven levels signed off, released as 1.4** (run release-1.4,
 `runs/release-1.4.rst`, built from commit `90a50d6`, tag `release-1.4`).
+`tdmr_b1` is signed off but not released: the clean run release-1.5 from
+commit `9c79dfd` passed the other seven levels and failed at its step,
+which lacked the B1 sources, and its two steps then passed from commit
+`019d8c9` in the same build (`runs/release-1.5.rst`).
 
 ![tdmr_b layout](runs/layout-b.png)
 
 ## Levels
 
-The levels are given in the following table. Run release-1.4 built all
-seven from commit `90a50d6` into an empty build folder, and the verdicts
-are those of its release bars; the views of the six earlier levels equal
-those of release 1.3 byte for byte.
+The levels are given in the following table. Run release-1.5 built all
+eight from commit `9c79dfd` into an empty build folder, and the verdicts
+are those of its release bars, `tdmr_b1`'s from the rerun of its steps;
+the views of the seven earlier levels equal those of release 1.4 byte for
+byte.
 
 | Level | Content | First release, commit | Verdict |
 |---|---|---|---|
@@ -40,33 +47,35 @@ those of release 1.3 byte for byte.
 | `tdmr_eco2` | leakage recovery by threshold on `tdmr_eco1` | 1.3, `309d75d` | SIGNOFF PASS, 30 passed |
 | `tdmr_1ghz_eco2` | the same on `tdmr_1ghz_eco1` | 1.3, `309d75d` | SIGNOFF PASS, 30 passed |
 | `tdmr_b` | revision B of `tdmr` in all layers: release 1.2 function, base-layer spare cells, release 1.3 recovery in the flow | 1.4, `90a50d6` | SIGNOFF PASS, 29 passed |
+| `tdmr_b1` | revision B1: flags' settling window and `STATUS` bit 7, wired from `tdmr_b`'s spares in metal (M1 to M7) | not released | SIGNOFF PASS, 30 passed (rerun) |
 
 ## Targets and measured results
 
-The 850 MHz levels are given in the following table: `tdmr_b` from run
-release-1.4, the others from run release-1.3, whose views run release-1.4
-rebuilt byte for byte. That run rebuilt the views of `tdmr` and `tdmr_eco1` byte for byte, so
+The 850 MHz levels are given in the following table: `tdmr_b1` from run
+release-1.5, `tdmr_b` from run release-1.4, the others from run
+release-1.3, whose views runs release-1.4 and release-1.5 rebuilt byte for
+byte. Run release-1.3 rebuilt the views of `tdmr` and `tdmr_eco1` byte for byte, so
 what it does not print is from runs release-1.1 to release-1.2.1, and the
 clock gates from run leak-01. SS is 0.63 V, 100 C, 5% OCV. "Met" means
 that sign-off passed and no run prints the figure.
 
-| Target | Required | `tdmr` | `tdmr_eco1` | `tdmr_eco2` | `tdmr_b` |
-|---|---|---|---|---|---|
-| `clk_ch` setup, SS | 1.176 ns | +57.4 ps | +57.3 ps | +29.96 ps | +32.34 ps (goal +23.5) |
-| Hold, SS and FF | slack >= 0 | +9.8 ps | +9.6 ps | +12.59 ps | +11.65 ps |
-| `clk_fab` setup, SS | 400 MHz | +752 ps | met | met | met |
-| Scan shift mode | 100 MHz | met | met | met | met (+556.5 ps at SS) |
-| Throughput | 1.7 Gb/s | 1.7007 | 1.7007 | 1.7007 | 1.7007 |
-| Loop latency | <= 18 cycles | 17 | 17 | 17 | 17 |
-| Held cell power, TT (SS) | <= 15% | 5.16 (9.27)% | 5.20 (9.31)% | 5.09 (6.73)% | 5.10 (6.75)% |
-| SLVT share | <= 32% | 0% | 0% | 0% | 0% |
-| IR drop, worst rail | 3% | 2.44% | 2.44% | 2.43% | 2.44% |
-| Leakage, SS | recovery <= 50% | - | 605.96 uW | 210.99 uW, 34.8% | 216.85 uW; 215.91 uW without spares, 102.3% of `tdmr_eco2` (<= 105%) |
-| Utilization | 53% | 53.12% | 53.12% | same floorplan | 53.07% |
-| Outline | <= 14,315 um2 | 14,284 um2 | as `tdmr` | as `tdmr` | as `tdmr`, LEF pins equal |
-| Layers | M1 to M7 | M8, M9 empty | as `tdmr` | as `tdmr` | as `tdmr` |
-| Scan chains, clock gates | 16, gated | 16, 35 | 16, 36 | 16, 36 | 16, 36; 48 spare flip-flops on no chain |
-| Cells, synthesis / layout | planned | 38,549 / 41,971 | 38,510 / 42,073 | 38,510 / 42,073 | 38,510 / 43,522 (528 spare and tie cells) |
+| Target | Required | `tdmr` | `tdmr_eco1` | `tdmr_eco2` | `tdmr_b` | `tdmr_b1` |
+|---|---|---|---|---|---|---|
+| `clk_ch` setup, SS | 1.176 ns | +57.4 ps | +57.3 ps | +29.96 ps | +32.34 ps (goal +23.5) | +32.34 ps (goal +23.5) |
+| Hold, SS and FF | slack >= 0 | +9.8 ps | +9.6 ps | +12.59 ps | +11.65 ps | +11.65 ps |
+| `clk_fab` setup, SS | 400 MHz | +752 ps | met | met | met | met |
+| Scan shift mode | 100 MHz | met | met | met | met (+556.5 ps at SS) | met (+556.5 ps at SS) |
+| Throughput | 1.7 Gb/s | 1.7007 | 1.7007 | 1.7007 | 1.7007 | 1.7007 |
+| Loop latency | <= 18 cycles | 17 | 17 | 17 | 17 | 17 |
+| Held cell power, TT (SS) | <= 15% | 5.16 (9.27)% | 5.20 (9.31)% | 5.09 (6.73)% | 5.10 (6.75)% | 5.08 (6.73)% |
+| SLVT share | <= 32% | 0% | 0% | 0% | 0% | 0% |
+| IR drop, worst rail | 3% | 2.44% | 2.44% | 2.43% | 2.44% | 2.44% |
+| Leakage, SS | recovery <= 50% | - | 605.96 uW | 210.99 uW, 34.8% | 216.85 uW; 215.91 uW without spares, 102.3% of `tdmr_eco2` (<= 105%) | as `tdmr_b`, the same cells |
+| Utilization | 53% | 53.12% | 53.12% | same floorplan | 53.07% | same floorplan |
+| Outline | <= 14,315 um2 | 14,284 um2 | as `tdmr` | as `tdmr` | as `tdmr`, LEF pins equal | as `tdmr_b`, LEF equal |
+| Layers | M1 to M7 | M8, M9 empty | as `tdmr` | as `tdmr` | as `tdmr` | as `tdmr` |
+| Scan chains, clock gates | 16, gated | 16, 35 | 16, 36 | 16, 36 | 16, 36; 48 spare flip-flops on no chain | 16, 36; settling flip-flops and 46 spares on no chain |
+| Cells, synthesis / layout | planned | 38,549 / 41,971 | 38,510 / 42,073 | 38,510 / 42,073 | 38,510 / 43,522 (528 spare and tie cells) | 38,784 / 43,522, no cell added |
 
 The 1.0 GHz levels are given in the following table, from the same runs.
 The grade keeps the 850 MHz outline, pins and targets, but for a 1.000 ns
@@ -101,12 +110,16 @@ Verilator, KLayout and Python 3.11.
     make signoff     # levels to views, sign-off and own checks
     make release     # make signoff, then the release bars
     make signoff-b   # sign-off and own checks of tdmr_b
+    make signoff-b1  # sign-off and own checks of tdmr_b1
     make spares-check
+    make masks-check # tdmr_b1's GDS against tdmr_b's, by layer
+    make levels-b1   # tdmr_b1's new runs on every level's function
     make trial       # metal-only trial run
 
 `GRADE=1ghz` selects the 1.0 GHz grade (`build/1ghz/`) and `REVISION=b` the
 revision B level `tdmr_b` (`build/b/`). `make spares-check` is the own
-check of its spare cells. `make eco1` and `make eco2` build the ECO and
+check of its spare cells. `make b1 REVISION=b` wires revision B1 from a
+copy of revision B's layout (`build/b/b1/`). `make eco1` and `make eco2` build the ECO and
 recovery levels (`build/eco1/`, `build/eco2/`), and the `eco1-*` and
 `eco2-*` targets check and draw them. Each level writes its hand-off views
 to `handoff/` in its build folder (integration notes, section 2).
@@ -146,20 +159,26 @@ None of the following fails a check.
   flip-flop are judged only by worst slack, the 264 tie cells are not
   tried, and CI reuses the ECO levels' bench and netlist for the recovery
   levels (design review, section 4: R5 to R7).
-- `tdmr_b`: two of the 48 spare flip-flops hang on a clock net that
-  feeds clock gates, and their clock comes 80 and 108 ps before their
-  neighbours' at SS; the models' minimum clock tree path of `clk_ch`
-  falls by 78.9 ps (design review, section 5: S11). The recovery's own
-  extraction differs from the start's on some hundreds of nets with every
-  wire equal, so the GDS check stands in for it (S8). The trial of a
-  metal-only change used one net with room; a spare on a tight path is
-  not tried (S9, run trial-01). The power goal is met by 0.26 mW.
-  Eight further DRC draws (seeds 1 to 8) passed on its layout (run
-  release-1.4, section 5); the release took 3 h 47 min against the 3 h
-  20 min it aimed at.
+- `tdmr_b` keeps two spare flip-flops on a clock net that feeds clock
+  gates, 80 and 108 ps early, so its models' minimum clock tree path of
+  `clk_ch` falls by 78.9 ps; `tdmr_b1` moves both by metal (design
+  review, S11). A spare on a tight path is not tried: B1's paths keep
+  208 ps (S9). The power goal is met by 0.26 mW.
+- `tdmr_b1`: the restart of the flags' window by a channel reset cannot be
+  seen at the ports and rests on the model's self-check, CI draws mutants
+  over the settling window with the AHB slave kept, whose unchanged
+  sequencing left 7 survivors in a draw over it, and about 26 stuck-at
+  faults of the settling register are off the scan chains (design review,
+  section 6: W4, W9, W10). Its change rewrites masks M1 to M7 and V1 to
+  V6, since two clock leaves and a 131 um net are routed again
+  (integration notes, section 15). Seven further DRC draws (seeds 1 to 7)
+  passed on its layout; the eighth had not ended (run release-1.5).
+- Release 1.5 is open: one clean run of all eight levels from one commit
+  has still to pass (run release-1.5, section 1).
 
-The figures come from commit `309d75d` (run release-1.3), and those of
-`tdmr_b` from commit `90a50d6` (run release-1.4).
+The figures come from commit `309d75d` (run release-1.3), those of
+`tdmr_b` from commit `90a50d6` (run release-1.4), and those of `tdmr_b1`
+from commits `9c79dfd` and `019d8c9` (run release-1.5).
 
 ## Repository
 
