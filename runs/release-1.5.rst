@@ -199,9 +199,8 @@ the end.
 
 Eight DRC draws (``make drc-draws-b1``, seeds 1 to 8) ran on the
 working build's revision B1 layout, one at a time at the lowest priority
-beside the release. Seeds 1 to 7 each ended ``PASS  drc  3 of 3 items
-passed``; seed 8 had not ended when this record was written, and is not
-counted. The command does not print which windows a draw takes, so the
+beside the release and after it. Each of the eight ended ``PASS  drc  3
+of 3 items passed``. The command does not print which windows a draw takes, so the
 whole die is still not known to be covered. On the working build, ``make
 check-views-damage-b1`` ended ``DAMAGE PASS: 9 of 9 damaged copies failed
 their check``, and ``make spares-check-damage-b1`` ended ``SPARES

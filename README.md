@@ -171,8 +171,8 @@ None of the following fails a check.
   faults of the settling register are off the scan chains (design review,
   section 6: W4, W9, W10). Its change rewrites masks M1 to M7 and V1 to
   V6, since two clock leaves and a 131 um net are routed again
-  (integration notes, section 15). Seven further DRC draws (seeds 1 to 7)
-  passed on its layout; the eighth had not ended (run release-1.5).
+  (integration notes, section 15). Eight further DRC draws (seeds 1 to 8)
+  passed on its layout (run release-1.5).
 - Release 1.5 is open: one clean run of all eight levels from one commit
   has still to pass (run release-1.5, section 1).
 
