@@ -17,6 +17,7 @@ the following table.
 ======= ===================== ================== ================================ =============
 Release Built from            Record commit      Levels added                     Run
 ======= ===================== ================== ================================ =============
+1.5     ``b03e895``           ``release-1.5``    ``tdmr_b1``                      release-1.5
 1.4     ``90a50d6``           ``23c44b9``        ``tdmr_b``                       release-1.4
 1.3     ``309d75d``           ``4d324d9``        ``tdmr_eco2``,                   release-1.3
                                                  ``tdmr_1ghz_eco2``
@@ -27,17 +28,17 @@ Release Built from            Record commit      Levels added                   
 1.0     ``e5c7092``           ``d939ce9``        ``tdmr``                         release-1.0
 ======= ===================== ================== ================================ =============
 
-1 Release 1.5, not yet released
-===============================
+1 Release 1.5
+=============
 
-Run release-1.5 built the eight levels from commit ``9c79dfd`` into an
-empty build folder (``runs/release-1.5.rst``). The seven earlier levels
-passed sign-off and their release bars, and their views equal those of
-release 1.4 byte for byte. Revision B1's sign-off step failed, since
-``make b1`` did not build the B1 sources and their synthesis; commit
-``019d8c9`` mends that, and the level's two steps passed when run again in
-the same build. The release is made once one clean run of all eight
-levels passes from one commit.
+Run release-1.5 built the eight levels from commit ``b03e895`` into an
+empty build folder in 3 h 36 min, and every level passed sign-off with its
+release bars and the project's own checks (``runs/release-1.5.rst``). The
+views of the seven earlier levels equal those of release 1.4 byte for
+byte. A first run from commit ``9c79dfd`` failed at revision B1's step,
+since ``make b1`` did not yet build the B1 sources and their synthesis
+(run release-1.5-attempt1), and commit ``019d8c9`` mends that. The tag
+``release-1.5`` marks the commit that adds the run's record.
 
 Release 1.5 adds revision B1, ``tdmr_b1``: a functional change of
 revision B made in metal alone from ten of its spare cells, with every
@@ -59,13 +60,11 @@ The recovery's wire check at revision B now compares its extraction with
 the start extracted in its own session, and passes (run extract-01); the
 views of revision B are unchanged. CI applies the B1 patch and runs its
 bench, its runs on every level's function, the mutants of the settling
-window and its early run on the synthesized B1 sources. The views of the
-seven earlier levels equal those of release 1.4 byte for byte.
+window and its early run on the synthesized B1 sources.
 
 The figures of ``tdmr_b1`` and ``tdmr_b`` are given in the following
-table, from runs release-1.5 (the rerun of revision B1's steps) and
-release-1.4. The goals of ``tdmr_b1``
-are given in parentheses.
+table, both from run release-1.5. The goals of ``tdmr_b1`` are given in
+parentheses.
 
 ==================================== ====================== ======================
 Figure                               ``tdmr_b1``            ``tdmr_b``

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. ci-03.rst : CI emulation with revision B1's steps, beside release-1.5
+.. ci-03.rst : CI emulation with revision B1's steps, on a loaded host
 .. ===========================================================================
 
 ====================================================
@@ -16,8 +16,8 @@ bench at RTL (``bench-b1``), its new runs on the function of every level
 synthesized B1 sources (``early-b1``). The emulation ran in a fresh clone
 of commit 9c79dfd with an empty HOME (``nice -n 19 env -i PATH=$PATH
 HOME=... sh .ci/run``), at the lowest priority beside release run
-release-1.5, which held the machine's cores, and passed (exit 0) in 49 min
-21 s. The steps of revision B1 took 7 min 49 s together.
+release-1.5-attempt1, which held the machine's cores, and passed (exit 0)
+in 49 min 21 s. The steps of revision B1 took 7 min 49 s together.
 
 2 Step times
 ============

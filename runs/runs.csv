@@ -85,4 +85,6 @@ release-1.4,2026-12-24,90a50d6,signoff,0.0323,0.0,0.0116,0,0,6176.1,38510,revisi
 extract-01,2026-12-24,bdc32e4,eco2,,,,,,,,revision B's recovery wire check: start extracted in the recovery's session; SPEF PASS 48001 nets (861 nets differed against the flow's own SPEF); fails on one M4 wire 0.576 um longer
 b1-01,2026-12-24,f0f53f1,b1,0.0323,0.0,0.0116,0,0,6176.1,38784,revision B1 wired from 10 spares in 3 groups; 27 nets rerouted (plan 27); no cell added or moved; second run 29 checks passed, record row missing; masks M1 to M7
 ci-03,2026-12-25,9c79dfd,ci,,,,,,,,CI with revision B1's bench, level runs, mutants and early run: passed in 49 min 21 s at nice 19 beside the release run
-release-1.5,2026-12-25,9c79dfd,signoff,0.0323,0.0,0.0116,0,0,6176.1,38784,clean run of eight levels: seven SIGNOFF PASS with release bars and views equal to release-1.4; tdmr_b1's step failed (make b1 lacked the B1 sources); its steps from 019d8c9 in the same build: SIGNOFF PASS; 3 h 24 min 28 s
+release-1.5-attempt1,2026-12-25,9c79dfd,signoff,0.0323,0.0,0.0116,0,0,6176.1,38784,clean run of eight levels: seven SIGNOFF PASS with release bars and views equal to release-1.4; tdmr_b1's step failed (make b1 lacked the B1 sources); its steps from 019d8c9 in the same build: SIGNOFF PASS; 3 h 24 min 28 s
+release-1.5,2026-12-25,b03e895,signoff,0.0323,0.0,0.0116,0,0,6176.1,38784,clean run of eight levels from one commit: SIGNOFF PASS at each with record and release bars; own checks pass; views of seven levels equal release-1.4; tdmr_b1 views as recorded; 3 h 36 min 09 s
+ci-04,2026-12-25,b03e895,ci,,,,,,,,CI emulation on the idle host after release-1.5 with revision B1's steps: passed in 12 min 44 s; B1 steps 4 min 26 s

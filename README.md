@@ -21,22 +21,17 @@ spares by kind. Revision B1, `tdmr_b1`, is a metal-only change of
 revision B made from ten of those spares: the saturation flags skip the
 two edges after a zone apply, and `STATUS` bit 7 reads 1.
 
-**Status: seven levels signed off, released as 1.4** (run release-1.4,
-`runs/release-1.4.rst`, built from commit `90a50d6`, tag `release-1.4`).
-`tdmr_b1` is signed off but not released: the clean run release-1.5 from
-commit `9c79dfd` passed the other seven levels and failed at its step,
-which lacked the B1 sources, and its two steps then passed from commit
-`019d8c9` in the same build (`runs/release-1.5.rst`).
+**Status: eight levels signed off, released as 1.5** (run release-1.5,
+`runs/release-1.5.rst`, built from commit `b03e895`, tag `release-1.5`).
 
 ![tdmr_b layout](runs/layout-b.png)
 
 ## Levels
 
 The levels are given in the following table. Run release-1.5 built all
-eight from commit `9c79dfd` into an empty build folder, and the verdicts
-are those of its release bars, `tdmr_b1`'s from the rerun of its steps;
-the views of the seven earlier levels equal those of release 1.4 byte for
-byte.
+eight from commit `b03e895` into an empty build folder, and the verdicts
+are those of its release bars. The views of the seven earlier levels
+equal those of release 1.4 byte for byte.
 
 | Level | Content | First release, commit | Verdict |
 |---|---|---|---|
@@ -47,7 +42,7 @@ byte.
 | `tdmr_eco2` | leakage recovery by threshold on `tdmr_eco1` | 1.3, `309d75d` | SIGNOFF PASS, 30 passed |
 | `tdmr_1ghz_eco2` | the same on `tdmr_1ghz_eco1` | 1.3, `309d75d` | SIGNOFF PASS, 30 passed |
 | `tdmr_b` | revision B of `tdmr` in all layers: release 1.2 function, base-layer spare cells, release 1.3 recovery in the flow | 1.4, `90a50d6` | SIGNOFF PASS, 29 passed |
-| `tdmr_b1` | revision B1: flags' settling window and `STATUS` bit 7, wired from `tdmr_b`'s spares in metal (M1 to M7) | not released | SIGNOFF PASS, 30 passed (rerun) |
+| `tdmr_b1` | revision B1: flags' settling window and `STATUS` bit 7, wired from `tdmr_b`'s spares in metal (M1 to M7) | 1.5, `b03e895` | SIGNOFF PASS, 30 passed |
 
 ## Targets and measured results
 
@@ -172,13 +167,11 @@ None of the following fails a check.
   section 6: W4, W9, W10). Its change rewrites masks M1 to M7 and V1 to
   V6, since two clock leaves and a 131 um net are routed again
   (integration notes, section 15). Eight further DRC draws (seeds 1 to 8)
-  passed on its layout (run release-1.5).
-- Release 1.5 is open: one clean run of all eight levels from one commit
-  has still to pass (run release-1.5, section 1).
+  passed on its layout (run release-1.5-attempt1).
 
 The figures come from commit `309d75d` (run release-1.3), those of
 `tdmr_b` from commit `90a50d6` (run release-1.4), and those of `tdmr_b1`
-from commits `9c79dfd` and `019d8c9` (run release-1.5).
+from commit `b03e895` (run release-1.5).
 
 ## Repository
 
