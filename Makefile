@@ -431,6 +431,8 @@ ci-sources: | build
 	  $(CI_STEP) levels-b1 $(MAKE) levels-b1 || status=1; \
 	  $(CI_STEP) mutants-b1 signoff run signoff/tdmr_b1_mutants.toml --only mutants \
 	    --out build/b/b1/signoff/mutants -j $(SIGNOFF_CORES) || status=1; \
+	  $(CI_STEP) mutants-b1-ahb signoff run signoff/tdmr_b1_ahb_mutants.toml --only mutants \
+	    --out build/b/b1/signoff/mutants-ahb -j $(SIGNOFF_CORES) || status=1; \
 	  $(CI_STEP) early-b1 $(MAKE) early-b1 REVISION=b || status=1; \
 	else echo "revision B did not run: no patched sources"; status=1; fi; \
 	exit $$status

@@ -369,10 +369,20 @@ W9   gap      A channel reset must restart the window, but   The rule stands in 
               reset (the equalizer registers are reset), so                                                 checks the flags around the
               no run at the ports can tell; a mutant that                                                   reset, not the restart
               starts the window on an apply only passes.
-W10  gap      Mutants drawn over the whole AHB slave, which  The CI draw keeps the slave, whose one changed Level sign-off ``mutants``
-              the patch changes in one line, left 5 of 30    line is the constant of bit 7, checked by      (over all modules); run
-              and 2 of 20 alive in its unchanged write and   every judged read of ``window_reset``.         b1-01; the survivors have no
-              read sequencing.                                                                              test yet
+W10  gap      Mutants drawn over the whole AHB slave, which  The B1 bench's ``ahb`` run checks that a       CI's B1 draw over the slave
+              the patch changes in one line, left survivors  lower-half write takes no wait state, and that (run ahb-01: 28 of 30 and 18
+              in its unchanged write and read sequencing: a  one landing during a copy waits 1 to 9 cycles  of 20 caught); each new check
+              wait state on every lower-half write, and a    and still loads the holding register. Four     seen to fail on its mutant
+              lower-half write during a copy turned into a   survivors change no defined port behaviour:
+              read.                                          read data outside an OKAY read's last cycle
+                                                             (two), a transfer taken with ``ahb_hready``
+                                                             low, and the zone memory enabled every cycle.
+W11  gap      A lower-half write whose address phase         Seen in one experiment on the B1 RTL only. No  Not covered: the ``ahb`` run
+              directly follows the accepted zone command     patch changes the slave's sequencing or the    places its write two address
+              waited 11 cycles, where the interface, section zone port, so every level is taken to share    phases after the command,
+              7, bounds the wait at nine. The worst case is  it. The RTL and the interface stay, and the    where it waits 9 (run ahb-01)
+              not derived.                                   next full-layer revision decides which one
+                                                             moves.
 ==== ======== ============================================== ============================================== ==============================
 
 Row S11 of section 5 is corrected at revision B1: ``spare_g37_dff_0``

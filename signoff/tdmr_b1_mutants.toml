@@ -102,11 +102,8 @@ reason = "unchanged by the B1 patch; its mutants are drawn in the level's own ru
 module = "zone_ram"
 reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
 
-# The patch changes one line of the AHB slave, the constant of STATUS bit
-# 7, which every judged read of the window_reset run checks. A draw over
-# the slave's unchanged logic left five survivors of 30 and two of 20 in
-# its write and read sequencing, which the level's own draws have not met
-# (design review, row W10).
+# The AHB slave's draw is a run of its own (signoff/tdmr_b1_ahb_mutants.toml),
+# so that this one stays on the settling window.
 [[mutants.keep]]
 module = "fab_ahb"
-reason = "one changed line, the constant of STATUS bit 7, checked by every judged read of the window_reset run; its other logic is drawn in the level's own run"
+reason = "drawn in a run of its own, signoff/tdmr_b1_ahb_mutants.toml, so that this draw falls on the settling window"

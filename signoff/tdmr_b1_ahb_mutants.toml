@@ -1,0 +1,105 @@
+# ============================================================================
+# tdmr_b1_ahb_mutants.toml : mutants of revision B1's AHB slave
+# ============================================================================
+
+# Run by CI with --only mutants. The B1 patch changes one line of the AHB
+# slave, the constant of STATUS bit 7. A draw over its unchanged write and
+# read sequencing left survivors, two of which the B1 bench's ahb run now
+# catches, while the other four change no port behaviour that the interface
+# defines (design review, row W10). The settling window is kept here, since
+# the other draw covers it.
+include  = ["signoff/tdmr.limits.toml", "signoff/tdmr_sources.toml", "signoff/tdmr_common.toml", "signoff/tdmr_eco1_common.toml"]
+design   = "design_b1.json"
+patience = 3
+
+[files]
+synth = "build/b/b1/synth/tdmr.v"
+def   = "build/b/b1/final/tdmr.def"
+gds   = "build/b/b1/final/tdmr.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/eco1/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/eco1/shift.sdc"]
+
+[power]
+workload = "test=workload,seed=1,old_zone_last=1999,cases=cases"
+
+# ----------------------------------------------------------------------------
+# Modules without mutants
+# ----------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "ch_acs"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_best_state"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_branch_metric"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_coefficients"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_deskew"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_equalizer"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_exchange"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_expected"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_input"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_sample_delay"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_timing_loop"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_traceback"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_zone_apply"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "delay_ram"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "fab_zone"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "surv_ram"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "zone_ram"
+reason = "unchanged by the B1 patch; its mutants are drawn in the level's own run"
+
+[[mutants.keep]]
+module = "ch_saturation"
+reason = "the settling window and the flags' clock gate inside it, drawn in signoff/tdmr_b1_mutants.toml"

@@ -160,14 +160,19 @@ None of the following fails a check.
   review, S11). A spare on a tight path is not tried: B1's paths keep
   208 ps (S9). The power goal is met by 0.26 mW.
 - `tdmr_b1`: the restart of the flags' window by a channel reset cannot be
-  seen at the ports and rests on the model's self-check, CI draws mutants
-  over the settling window with the AHB slave kept, whose unchanged
-  sequencing left 7 survivors in a draw over it, and about 26 stuck-at
-  faults of the settling register are off the scan chains (design review,
-  section 6: W4, W9, W10). Its change rewrites masks M1 to M7 and V1 to
-  V6, since two clock leaves and a 131 um net are routed again
-  (integration notes, section 15). Eight further DRC draws (seeds 1 to 8)
-  passed on its layout (run release-1.5-attempt1).
+  seen at the ports and rests on the model's self-check, four mutants of
+  the AHB slave survive since they change no port behaviour that the
+  interface defines, and about 26 stuck-at faults of the settling
+  register are off the scan chains (design review, section 6: W4, W9,
+  W10). Its change rewrites masks M1 to M7 and V1 to V6, since two clock
+  leaves and a 131 um net are routed again (integration notes, section
+  15). Eight further DRC draws (seeds 1 to 8) passed on its layout (run
+  release-1.5-attempt1).
+- A lower-half zone write whose address phase directly follows an
+  accepted zone command waited 11 cycles in one experiment on the B1 RTL,
+  where the interface, section 7, allows nine. No patch changes that
+  logic, so every level is taken to share it, and the worst case is not
+  derived (design review, W11, run ahb-01).
 
 The figures come from commit `309d75d` (run release-1.3), those of
 `tdmr_b` from commit `90a50d6` (run release-1.4), and those of `tdmr_b1`
