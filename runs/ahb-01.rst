@@ -35,7 +35,8 @@ No.  Draw    Change                                             Outcome
 =====
 
 The bench part of the B1 patch extends the ``ahb`` run, since the design
-check allows no more than 12 runs. The first write of the word written
+check allows no more than 12 runs, and the bench description's table of
+runs lists the new checks. The first write of the word written
 twice now goes half by half and each half must end OKAY with no wait
 state (interface, section 4.1). Behind the back-to-back zone commands a
 lower and an upper half are written. The lower half lands during the copy
@@ -95,7 +96,5 @@ AHB slave, ``tdmr_b1_ahb_mutants.toml``        28 of 30 and 18 of 20 caught, 34 
   its write two phases later, where it waits 9. The worst case is not
   derived, and neither the RTL nor the interface is changed (design
   review, row W11).
-- The bench description's table of runs does not yet list the new checks
-  of ``ahb``.
 - No full sign-off run of ``tdmr_b1`` has run with the new bench. The
   released views do not depend on the bench.
