@@ -89,3 +89,4 @@ release-1.5-attempt1,2026-12-25,9c79dfd,signoff,0.0323,0.0,0.0116,0,0,6176.1,387
 release-1.5,2026-12-25,b03e895,signoff,0.0323,0.0,0.0116,0,0,6176.1,38784,clean run of eight levels from one commit: SIGNOFF PASS at each with record and release bars; own checks pass; views of seven levels equal release-1.4; tdmr_b1 views as recorded; 3 h 36 min 09 s
 ci-04,2026-12-25,b03e895,ci,,,,,,,,CI emulation on the idle host after release-1.5 with revision B1's steps: passed in 12 min 44 s; B1 steps 4 min 26 s
 ahb-01,2026-12-25,ef52f26,mutants,,,,,,,,revision B1's AHB slave: ahb run checks zero-wait lower-half writes and a write behind a zone command; survivors 10 and 16 caught; 4 left change no defined port behaviour; CI draws over the slave in a run of its own; an 11-cycle write wait against the interface's nine found
+ci-05,2026-12-25,f22afbd,ci,,,,,,,,CI emulation on the idle host with the AHB slave's mutant draw: passed in 14 min 20 s; mutants-b1-ahb 1 min 31 s
