@@ -377,12 +377,14 @@ W10  gap      Mutants drawn over the whole AHB slave, which  The B1 bench's ``ah
               read.                                          read data outside an OKAY read's last cycle
                                                              (two), a transfer taken with ``ahb_hready``
                                                              low, and the zone memory enabled every cycle.
-W11  gap      A lower-half write whose address phase         Seen in one experiment on the B1 RTL only. No  Not covered: the ``ahb`` run
-              directly follows the accepted zone command     patch changes the slave's sequencing or the    places its write two address
-              waited 11 cycles, where the interface, section zone port, so every level is taken to share    phases after the command,
-              7, bounds the wait at nine. The worst case is  it. The RTL and the interface stay, and the    where it waits 9 (run ahb-01)
-              not derived.                                   next full-layer revision decides which one
-                                                             moves.
+W11  gap      A zone memory access whose address phase       The interface, section 7, takes the block's    ``+test=ahb`` checks a
+              directly follows an accepted zone command      figure. An access whose address phase ends     lower-half write behind the
+              waits 11 cycles longer than without the copy   from the end of the command's data phase up to refused second command (1 to 9
+              (a lower-half write 11 wait states, a read 13  the edge at which ``request`` rises waits      wait states, 9 seen). No bench
+              against 2), where the interface, section 7,    until after that edge, at most eleven cycles   run places an access in the
+              bounded the excess at nine.                    longer than without the copy. The RTL is       first two address phases after
+                                                             unchanged.                                     the command (run
+                                                                                                            interface-01).
 ==== ======== ============================================== ============================================== ==============================
 
 Row S11 of section 5 is corrected at revision B1: ``spare_g37_dff_0``

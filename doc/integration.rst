@@ -205,11 +205,13 @@ domain must see (3 ``clk_fab`` cycles for the channel reset, 6.38 or 7.50
 (Meadowlark-TDMR specification, section 2.2). A controller that serves both
 grades can hold ``rst_ch_n`` for 10 cycles.
 
-After power-up both resets must be asserted. After that either reset can be
-asserted alone in any cycle, and the two can overlap or follow each other in
-either order. The zone memory is never reset, so the zone sets survive both
-resets. The Meadowlark-TDMR interface, section 6, gives the port behaviour in
-each case.
+After power-up both resets must be asserted before the block is used, and
+``rst_ch_n`` must rise at least 4 ``clk_fab`` cycles after ``rst_fab_n``
+falls, because until the fabric reset acts the channel can apply the staging
+register's power-up contents. After that either reset can be asserted alone
+in any cycle, and the two can overlap or follow each other in either order.
+The zone memory is never reset, so the zone sets survive both resets. The
+Meadowlark-TDMR interface, section 6, gives the port behaviour in each case.
 
 Each reset must be held low for its minimum time with its clock running.
 While the fabric reset acts, every AHB transfer receives the two-cycle ERROR

@@ -216,6 +216,9 @@ Address        Register     Bits Field             Access Reset        Function
 0x800 to 0xFFF zone memory  31:0 half word         R/W    none         zone sets (section 4.3)
 ============== ============ ==== ================= ====== ============ =============================================
 
+A register read returns each field as it stood before the edge that ends the
+read's address phase.
+
 ``acknowledge`` and ``channel_reset`` are the channel's acknowledge and reset
 state seen through two-flop synchronisers in the ``clk_fab`` domain. They
 follow the channel through a fabric reset, so ``acknowledge`` can read 1 with
@@ -295,7 +298,8 @@ Step Domain      Event
 ==== =========== ====================================================================
 1    ``clk_fab`` the eight words are copied into the staging register in nine cycles
 
-2    ``clk_fab`` ``request`` rises
+2    ``clk_fab`` ``request`` rises at the eleventh rising edge after the one that ends the
+                 command's address phase
 
 3    ``clk_ch``  the request passes the two-flop synchroniser
 
@@ -418,9 +422,12 @@ needs its own clock running. The minimum low time of ``rst_ch_n`` is 9
 ``clk_fab`` cycles at both grades (corrected in release 1.2.1, which raised
 ``rst_ch_n`` from 8 cycles; the Meadowlark-TDMR specification, section 2.2,
 gives the derivation). After power-up both
-resets must be asserted before the block is used. After that either reset can
-be asserted alone in any cycle, including in the middle of a zone handshake,
-and the two can overlap in any way or follow each other in either order.
+resets must be asserted before the block is used, and ``rst_ch_n`` must rise
+at least 4 ``clk_fab`` cycles after ``rst_fab_n`` falls, because until the
+fabric reset acts the channel can apply the staging register's power-up
+contents. After that either reset can be asserted alone in any cycle,
+including in the middle of a zone handshake, and the two can overlap in any
+way or follow each other in either order.
 
 The effect of the channel reset is given in the following table.
 
@@ -460,8 +467,10 @@ Event                       Outcome
 
 fabric in reset             Every transfer whose address phase ends from the third rising edge
                             after the fall to the second rising edge after the rise receives the
-                            two-cycle ERROR. ``busy``, ``request`` and the last accepted zone are
-                            cleared, and a running copy stops.
+                            two-cycle ERROR. A data phase still open at the third rising edge
+                            after the fall ends at the fourth, with OKAY, or with ERROR when its
+                            ERROR response had begun. ``busy``, ``request`` and the last accepted
+                            zone are cleared, and a running copy stops.
 
 ``rst_fab_n`` rises         The first transfer taken normally is the one whose address phase ends
                             at the third rising edge of ``clk_fab`` after the rise.
@@ -491,11 +500,11 @@ no test may depend on it.
 Requests that meet              Outcome
 =============================== ========================================================================
 zone memory access and copy     An access whose address phase ends at or after the edge that ends the
-                                accepted command's data phase, and before the copy has read its last
-                                word, waits with ``ahb_hreadyout`` low until that word has been read.
-                                It then completes as from idle, at most nine cycles later than it
-                                would without the copy. The number of wait states within that bound
-                                is free. Register accesses never wait for the copy.
+                                accepted command's data phase, and no later than the edge at which
+                                ``request`` rises, waits with ``ahb_hreadyout`` low until after that
+                                edge. It then completes as from idle, at most eleven cycles later than
+                                it would without the copy. The number of wait states within that
+                                bound is free. Register accesses never wait for the copy.
 
 zone memory write and command   The order on the bus decides. The copy takes every write that precedes
                                 the command and none that follows it.

@@ -164,10 +164,11 @@ rises receives ERROR and has no effect. Edges are counted from the first that
 captures the new port level. The response flip-flops are not
 cleared by the synchronised reset, because an AHB-Lite slave cannot refuse an
 address phase. They are defined two cycles after the synchronised reset is
-asserted, from any power-up state. A transfer that is still in its data
-phase when the reset takes effect ends at once with OKAY, its read data are
-not defined and its write is lost. With no data phase open,
-``ahb_hreadyout`` is high and ``ahb_hresp`` is low.
+asserted, from any power-up state. A data phase still open at the third
+rising edge after the fall ends at the fourth, with OKAY, or with ERROR when
+its ERROR response had begun (interface, section 6). A data phase cut with
+OKAY returns undefined read data, and its write is lost. With no data phase
+open, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low.
 
 The fabric reset stops a running copy and clears the copy counter, the zone
 request, the busy flag and the last accepted zone. A zone set that had been
@@ -548,10 +549,11 @@ channel always applies one whole zone set.
 Samples that are still in the pipeline when a zone set is applied are
 processed with the new set after the hold is released. The formatter must
 therefore keep ``fmt_hold`` low after the last sample of the old zone for
-L + max(d_0, d_1) + 1 more samples, where L is the decision latency of
-section 11 and d the old zone's deskew, so that the last sample's beat has
-left the ``sd_`` ports, and only then hold for the apply. The samples that it
-feeds during this run-out are decoded and then discarded by the formatter.
+L + max(d_0, d_1) more samples, where L is the decision latency of section
+11 and d the old zone's deskew, and only then hold for the apply. The beat of
+the old zone's last step is then registered at the active edge of the last
+run-out sample, before the apply. The samples that the formatter feeds during
+this run-out are decoded and then discarded.
 
 A pending set is applied on any held edge, a servo-wedge hold included, so
 software must write ``ZONE_CMD`` only after the formatter's last hold within

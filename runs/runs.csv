@@ -90,3 +90,4 @@ release-1.5,2026-12-25,b03e895,signoff,0.0323,0.0,0.0116,0,0,6176.1,38784,clean 
 ci-04,2026-12-25,b03e895,ci,,,,,,,,CI emulation on the idle host after release-1.5 with revision B1's steps: passed in 12 min 44 s; B1 steps 4 min 26 s
 ahb-01,2026-12-25,ef52f26,mutants,,,,,,,,revision B1's AHB slave: ahb run checks zero-wait lower-half writes and a write behind a zone command; survivors 10 and 16 caught; 4 left change no defined port behaviour; CI draws over the slave in a run of its own; an 11-cycle write wait against the interface's nine found
 ci-05,2026-12-25,f22afbd,ci,,,,,,,,CI emulation on the idle host with the AHB slave's mutant draw: passed in 14 min 20 s; mutants-b1-ahb 1 min 31 s
+interface-01,2026-12-25,460464e,rtl,,,,,,,,six document statements measured on the RTL of tdmr and tdmr_b1 by an experiment bench outside the repository: copy wait up to 11 cycles beyond idle; request at A+11; register read takes the old field; cut data phase ends at F4; power-up apply with rst_ch_n released before the fabric reset acts (0 of 400 with 4 clk_fab cycles); documents corrected

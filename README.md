@@ -168,11 +168,12 @@ None of the following fails a check.
   leaves and a 131 um net are routed again (integration notes, section
   15). Eight further DRC draws (seeds 1 to 8) passed on its layout (run
   release-1.5-attempt1).
-- A lower-half zone write whose address phase directly follows an
-  accepted zone command waited 11 cycles in one experiment on the B1 RTL,
-  where the interface, section 7, allows nine. No patch changes that
-  logic, so every level is taken to share it, and the worst case is not
-  derived (design review, W11, run ahb-01).
+- The bench runs neither the copy's longest wait, for a zone memory
+  access in the first two address phases after a zone command, nor the
+  run-out at its exact length of L + max(d_0, d_1) samples, since its
+  cases place both later. An experiment outside the bench measured the
+  wait on the RTL of `tdmr` and `tdmr_b1`, and the run-out rests on its
+  derivation (design review, W11, run interface-01).
 
 The figures come from commit `309d75d` (run release-1.3), those of
 `tdmr_b` from commit `90a50d6` (run release-1.4), and those of `tdmr_b1`
